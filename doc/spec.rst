@@ -1,0 +1,750 @@
+Imaizumi-RXE cluster specification
+==================================
+
+The RXE cluster scans payload for bounded-repetition regular expressions at
+25.6 Gb/s. It runs a compact DFA of 64 states over 16 byte classes, and each
+transition record carries a counter guard, so a rule such as ``x{n,m}`` with
+bounds up to 2,046 costs one 11-bit counter instead of thousands of states.
+Four lanes scan one byte per cycle each at 800 MHz. Each lane interleaves two
+flows, and the contexts of up to 2,048 flows are parked in a shared context
+store between segments. The cluster is one of eight in the content-inspection
+processor and is implemented in ASAP7.
+
+The byte-class table and the count-and-compare unit follow the FPGA matcher of
+"Research, design and implementation of a regular expression processing system
+on FPGA for network security" (the sections on the centralized
+character-matching block and on the constrained-repetition block). We keep both
+ideas and replace the NFA with a counter-guarded DFA.
+
+Ports, registers and the rules at shared resources are given in
+:doc:`interface`. The review findings and their tests are in
+:doc:`design_review`.
+
+Levels
+------
+
+We harden two partitions and the top. The module name is also the name of the
+design file and of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - copies
+     - planned cells
+     - SRAMs
+     - contents
+   * - rxe_lane
+     - 4
+     - 20,000
+     - 4
+     - segment buffer, serializer, class table, transition memory, step unit,
+       context port, match queue, table access
+   * - rxe_context_store
+     - 1
+     - 19,000
+     - 8
+     - request crossbar, eight context banks, SEC-DED encoder and decoder,
+       initializer, debug port
+   * - rxe_cluster
+     - 1
+     - 13,000
+     - 0
+     - dispatcher and scheduler, match merge, register block, access bridge,
+       clock divider, reset synchronizers
+
+Every SRAM is a ``fakeram_256x64`` (256 words of 64 bits, single port,
+16.72 um by 42.0 um, pins on one long edge in M4) behind the wrapper
+``rxe_sram_256x64``. Clock gates are ``ICGx1_ASAP7_75t_R`` behind
+``rxe_clock_gate``, and synchronizer stages are behind ``rxe_sync_cell``.
+
+Function
+--------
+
+Byte classes
+~~~~~~~~~~~~
+
+Every payload byte is mapped to a 4-bit class by a 256-entry table held in
+flops. Software loads one table per lane. All four lanes normally hold the same
+table.
+
+Transition records
+~~~~~~~~~~~~~~~~~~
+
+The transition memory of a lane holds 64 states by 16 classes. The record for
+state ``s`` and class ``c`` is in bank ``c[1:0]`` at row ``{s[5:0], c[3:2]}``.
+
+.. list-table:: Transition record
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - 5:0
+     - pass
+     - next state when the guard passes
+   * - 11:6
+     - fail
+     - next state when the guard fails
+   * - 13:12
+     - select
+     - counter compared by the guard
+   * - 24:14
+     - lower
+     - lower bound n
+   * - 35:25
+     - upper
+     - upper bound m; 2,047 means no upper bound
+   * - 43:36
+     - action
+     - two bits for each counter, counter 0 in bits 37:36
+   * - 59:44
+     - tag
+     - match tag, 0 for none
+   * - 63:60
+     - reserved
+     - written as zero, ignored
+
+One step consumes one byte of a flow. With ``v`` the selected counter's value
+before the step, the guard passes when ``n <= v <= m``, or when ``n <= v`` and
+``m`` is 2,047. The next state is ``pass`` or ``fail``. The actions then apply
+to all four counters, whatever the guard gave:
+
+.. list-table:: Counter actions
+   :header-rows: 1
+
+   * - code
+     - action
+   * - 0
+     - hold
+   * - 1
+     - increment, saturating at 2,047
+   * - 2
+     - reset to 0
+   * - 3
+     - set to 1
+
+A step whose guard passes and whose tag is not zero emits one match event. A
+record that needs no guard uses ``n = 0`` and ``m = 2,047``, which always
+passes.
+
+Supported rules
+~~~~~~~~~~~~~~~
+
+A counter follows one occurrence at a time. A rule is supported only when the
+class that it repeats cannot start a new occurrence while one is being
+counted. ``a[^a]{100}z`` is supported, because every ``a`` restarts the count
+and no byte inside the count is an ``a``. ``a.{100}z`` searched unanchored is
+not, because each ``a`` inside the count starts another candidate that needs a
+counter of its own. Bounds run from 0 to 2,046, and an upper bound of 2,047
+gives ``x{n,}``. The reference model refuses a table in which one record both
+counts a counter (increment) and leaves its state on a class that also starts
+the rule (a start record of the same counter). That catches the common
+overlapping forms, not every one.
+
+Contexts
+~~~~~~~~
+
+A flow's context is 57 data bits, kept with 7 check bits as one 64-bit word.
+
+.. list-table:: Context data
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 5:0
+     - state
+   * - 16:6
+     - counter 0
+   * - 27:17
+     - counter 1
+   * - 38:28
+     - counter 2
+   * - 49:39
+     - counter 3
+   * - 50
+     - error flag
+   * - 56:51
+     - reserved, written as zero
+
+The initial context is all zero: state 0, counters 0, error flag clear.
+
+SEC-DED code
+~~~~~~~~~~~~
+
+The code is an extended Hamming (64,57) code. Stored bit ``i`` is code position
+``i``. Positions 1, 2, 4, 8, 16 and 32 hold the Hamming check bits, and the
+other positions from 1 to 63 hold data bits 0 to 56 in ascending order. The
+check bit at position ``2^k`` makes the XOR of all positions ``p`` with bit
+``k`` of ``p`` set equal to zero. Position 0 holds the overall parity, which
+makes the XOR of all 64 bits zero. The all-zero word is the initial context.
+
+On a read, the syndrome is the XOR of the indices of all set positions from 1
+to 63, and the parity is the XOR of all 64 bits.
+
+- Syndrome 0 and parity 0: clean.
+- Parity 1: a single error at the position given by the syndrome (position 0
+  when the syndrome is 0). It is corrected and counted.
+- Syndrome not 0 and parity 0: a double error. The read returns the initial
+  context with the error flag set, counts it, and raises the interrupt.
+
+A flow whose context came back with the error flag keeps the flag, and every
+later match of that flow carries it, until a segment with the new-flow bit
+starts the flow again.
+
+Data flow
+---------
+
+Segments
+~~~~~~~~
+
+A segment is one AXI4-Stream packet of 1 to 32 bytes of one flow, sent as 1 to
+4 beats. Bytes are contiguous from byte 0 of each beat, and only the last beat
+may be partial (``in_tkeep`` is then a run of ones from bit 0). Every beat
+carries the flow index on ``in_tid``. On the first beat, ``in_tuser[13]`` is
+set, ``in_tuser[12]`` marks the first segment of a flow (the new-flow bit), and
+``in_tuser[11:0]`` is a segment label that comes back with every match. On the
+other beats ``in_tuser[13]`` is clear and bits 12:0 are ignored.
+
+The dispatcher takes the flow, label and new-flow bit from the first beat, and
+the length from the beat count and the ``in_tkeep`` of the last beat. A beat
+with ``in_tuser[13]`` set while a segment is open discards the open segment and
+starts a new one. A fifth beat without ``in_tlast`` is dropped, and so is
+every later beat of that packet. These are source errors, and the cluster only
+keeps itself consistent.
+
+Segment buffer
+~~~~~~~~~~~~~~
+
+Each lane has a segment buffer of ``SEGMENT_DEPTH`` entries of 64 bits, kept as
+``SEGMENT_DEPTH / 4`` chunks of four entries. A chunk holds one whole segment,
+so chunks are freed in any order. ``SEGMENT_DEPTH`` is 8, 12, 16, 20 or 24,
+and the release value is 24 (see `Full rate`_).
+
+Dispatch
+~~~~~~~~
+
+The dispatcher writes each incoming segment into a free chunk. It takes the
+lane whose slot already scans or holds staged the segment's flow, when that
+lane has a free chunk. Otherwise it takes the lane with the most free chunks,
+round robin among equal lanes. The ingress waits (``in_tready`` low) only when
+no lane has a free chunk, or the cluster is stopped, in reset or
+initializing. So a flow holds up the ingress only by filling every chunk.
+
+Scheduler
+~~~~~~~~~
+
+A segment is waiting from its last beat until it is staged. Each lane has two
+slots, A and B, and each slot has three places for a flow: scanning, staged and
+saving. A flow is active from the cycle in which it is staged to a slot until
+the store acknowledges its last save from that slot.
+
+A waiting segment of flow F in lane L may be staged to a slot S of lane L when
+all of these hold:
+
+- S has no staged segment.
+- No older waiting segment of F exists, in any lane.
+- F is not active in any slot other than S.
+
+Among the segments that may be staged to S, the oldest is staged. F may
+therefore be staged to S while S still scans F or saves F. In the first case
+the lane keeps the context (no save and no restore). In the second case the
+lane issues the restore only after the save is acknowledged. So a restore of
+a flow is always issued after its last save is acknowledged, and the segments
+of a flow are scanned in arrival order.
+
+Slots
+~~~~~
+
+When a segment is staged, the lane fetches its context:
+
+1. With the new-flow bit set, the initial context is used. This wins over
+   every other case.
+2. When the slot scans the same flow, the context is kept. The scanning
+   segment then ends without a save, and the staged one continues from its
+   context.
+3. When the slot saves the same flow, the restore is issued after the save
+   is acknowledged.
+4. Otherwise the restore is issued at once.
+
+A slot has at most one restore and one save outstanding. When a segment ends,
+the slot issues its save unless it keeps the context. If the previous save of
+the slot is still outstanding, the slot waits for its acknowledgment before it
+ends the segment. The staged segment starts as soon as the scanning one has
+ended and its context is present.
+
+Scanning
+~~~~~~~~
+
+The serializer feeds one byte a cycle, alternating slot A and slot B. Each byte
+passes the class table in a stage of its own. The bank select ``class[1:0]``
+is then known a cycle early, and only the chosen bank is enabled.
+
+The step of one flow takes two cycles: the bank reads the record, and in the
+next cycle the step unit selects one of four counters, compares it with ``n``
+and ``m``, picks the target, updates the counters, and drives the next row
+address to the four banks. The two slots alternate, so both halves are
+single-cycle paths. The two slot contexts rotate through two registers, so
+the step unit reads a fixed register and has no slot multiplexer on its
+path.
+
+Matches
+~~~~~~~
+
+A step whose guard passes with a non-zero tag emits a match event into the
+lane's match queue. The match word is:
+
+.. list-table:: Match word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 47:32
+     - tag
+   * - 31:21
+     - flow index
+   * - 20:9
+     - segment label
+   * - 8:4
+     - byte offset in the segment (0 to 31)
+   * - 3:2
+     - lane that scanned the segment
+   * - 1
+     - first segment of the flow (the new-flow bit)
+   * - 0
+     - context error flag
+
+A full match queue stalls its lane, so no match is dropped. The top merges the
+four lane queues round robin onto the match link. Matches of one segment leave
+in byte order. The order between segments, even of one flow, is free, and
+the label tells them apart.
+
+Full rate
+~~~~~~~~~
+
+Each slot takes a byte every other cycle, so a lane scans one byte a cycle and
+the cluster 4 bytes a cycle, 25.6 Gb/s at 800 MHz. That is the peak, so the
+rated rate allows no idle slot cycle. One flow alone is scanned at 0.5 byte a
+cycle, since its bytes are sequential.
+
+A slot switches segments without a bubble when the next segment is staged and
+its context present before the current one ends. After a segment of ``b``
+bytes starts, the slot has ``2b`` cycles. In that time the next segment must
+be staged and restored. When it already waits in the lane, that takes the
+scheduler (3 cycles from the lane's promote event to the stage command at the
+lane), and the restore (5 cycles without contention, 8 at most), so 11 cycles
+at most. With segments of at least 8 bytes (16 cycles) that is met.
+
+A waiting segment exists in the lane only if the lane has more chunks than
+its two scanning and two staged segments, so full rate needs at least five
+chunks (``SEGMENT_DEPTH`` 20). With four chunks, each refill also waits for
+the ingress: up to 4 beat cycles of the new segment, the dispatcher's 2
+cycles, and another segment of up to 4 beats ahead of it on the shared
+ingress, which together with the 11 cycles above exceeds 16. So the full-rate
+part of the range is 20 and 24, and the shortest full-rate segment is 8
+bytes.
+
+Full rate also needs the source to interleave flows. A segment can be staged
+only when its flow is not active in another slot, so the source must send no
+segment of a flow that still has a segment in the cluster, except right behind
+it (which the dispatcher steers to the same lane, where it is kept). With
+``SEGMENT_DEPTH`` 24 the cluster holds 24 segments, so a source that sends
+at least 24 other segments between two segments of one flow meets this. The
+sustained workload does so over 64 flows.
+
+Context store
+-------------
+
+Flow ``f`` lives in bank ``f[2:0]``, row ``f[10:3]``. Each bank serves one
+access a cycle. Each of the four lane ports and the debug port presents its
+requests in order from a queue of four, and each bank has a round-robin
+arbiter over the five ports. A port's head request waits while another port
+wins its bank, so the requests of one port are served and answered in order.
+Without contention a restore returns in 5 cycles (lane out, store in, bank,
+correct and return, lane in).
+
+After every core reset, the initializer writes the initial context to all
+2,048 entries, eight banks at a time, in 256 cycles. The ingress is not ready
+until it finishes.
+
+The debug port serves the register block. It reads one context by flow index
+and returns the corrected data and the code status, or writes one context,
+XORing a 64-bit mask into the code word to inject errors. Accesses are
+accepted only while the cluster is idle (see :doc:`interface`).
+
+Partition interfaces
+--------------------
+
+Every partition port is registered on both sides, so every path between
+partitions at the top is flop to flop. The handshakes therefore use credits
+and events, and no ready signal crosses the top. Every partition has
+``core_clk``, a synchronous active-high ``core_reset`` from the top's reset
+synchronizer, and the test ports ``test_mode``, ``scan_en``,
+``scan_in[1:0]`` and ``scan_out[1:0]``.
+
+Dispatcher to lane (seg\_)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - seg_write_valid
+     - in
+     - 1
+     - write one beat into the buffer
+   * - seg_write_chunk
+     - in
+     - 3
+     - chunk
+   * - seg_write_beat
+     - in
+     - 2
+     - entry in the chunk
+   * - seg_write_data
+     - in
+     - 64
+     - beat data, byte 0 in bits 7:0
+   * - seg_stage_valid
+     - in
+     - 1
+     - stage a waiting segment to a slot
+   * - seg_stage_slot
+     - in
+     - 1
+     - 0 for slot A, 1 for slot B
+   * - seg_stage_chunk
+     - in
+     - 3
+     - chunk that holds the segment
+   * - seg_stage_flow
+     - in
+     - 11
+     - flow index
+   * - seg_stage_label
+     - in
+     - 12
+     - segment label
+   * - seg_stage_length
+     - in
+     - 6
+     - bytes, 1 to 32
+   * - seg_stage_new
+     - in
+     - 1
+     - new-flow bit
+   * - seg_release_valid
+     - out
+     - 1
+     - the chunk has been read and is free
+   * - seg_release_chunk
+     - out
+     - 3
+     - the freed chunk
+   * - seg_promote
+     - out
+     - 2
+     - per slot: the staged segment started scanning
+   * - seg_done
+     - out
+     - 2
+     - per slot: the scanning segment ended
+   * - seg_done_save
+     - out
+     - 2
+     - per slot, with seg_done: a save was issued
+   * - seg_saved
+     - out
+     - 2
+     - per slot: the save was acknowledged
+
+The dispatcher writes every beat of a segment before it stages the segment,
+and stages to a slot only when that slot's staged place is empty by its own
+record (a stage command empties it at ``seg_promote``). A segment's
+``seg_done`` comes in the same cycle as the ``seg_promote`` of a staged
+segment that starts right behind it, or earlier. The scheduler keeps the
+slot's flows from these events.
+
+Lane to store (ctx\_)
+~~~~~~~~~~~~~~~~~~~~~
+
+The store has four copies of these ports as packed vectors, lane ``k`` in the
+``k``-th slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (lane side)
+     - dir
+     - width
+     - meaning
+   * - ctx_req_valid
+     - out
+     - 1
+     - one request
+   * - ctx_req_write
+     - out
+     - 1
+     - 1 for a save, 0 for a restore
+   * - ctx_req_slot
+     - out
+     - 1
+     - requesting slot, returned with the response
+   * - ctx_req_flow
+     - out
+     - 11
+     - flow index
+   * - ctx_req_data
+     - out
+     - 57
+     - context, for a save
+   * - ctx_rsp_valid
+     - in
+     - 1
+     - one response, in request order
+   * - ctx_rsp_write
+     - in
+     - 1
+     - 1 for a save acknowledgment
+   * - ctx_rsp_slot
+     - in
+     - 1
+     - slot of the request
+   * - ctx_rsp_data
+     - in
+     - 57
+     - restored context (initial with error flag on a double error)
+
+A lane has at most four requests outstanding (one restore and one save for
+each slot), and the store's queue for each port holds four, so the lane needs
+no ready signal.
+
+Lane to merge (hit\_)
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port (lane side)
+     - dir
+     - width
+     - meaning
+   * - hit_valid
+     - out
+     - 1
+     - one match event
+   * - hit_data
+     - out
+     - 48
+     - match word; bits 3:2 are zero here and filled in by the merge
+   * - hit_credit
+     - in
+     - 1
+     - the merge freed one entry of its buffer for this lane
+
+The merge holds four entries for each lane, and a lane starts with four
+credits after reset.
+
+Table access (tbl\_)
+~~~~~~~~~~~~~~~~~~~~
+
+The access bridge at the top drives these ports in ``core_clk``. It issues one
+request at a time and waits for the response.
+
+.. list-table:: Lane
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - tbl_req_valid
+     - in
+     - 1
+     - one request
+   * - tbl_req_write
+     - in
+     - 1
+     - 1 to write, 0 to read
+   * - tbl_req_target
+     - in
+     - 1
+     - 0 for the class table, 1 for the transition memory
+   * - tbl_req_addr
+     - in
+     - 10
+     - class table: byte in 7:0; transition memory: bank in 9:8, row in 7:0
+   * - tbl_req_wdata
+     - in
+     - 64
+     - class in 3:0, or the record
+   * - tbl_rsp_valid
+     - out
+     - 1
+     - the request is done
+   * - tbl_rsp_rdata
+     - out
+     - 64
+     - read data, class zero-extended; zero after a write
+   * - tbl_busy
+     - out
+     - 1
+     - a slot scans, holds a staged segment, saves or restores, or a byte
+       is in the pipeline
+   * - tbl_scanned
+     - out
+     - 1
+     - the step unit consumed one byte in this cycle (registered)
+
+.. list-table:: Context store
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - tbl_ctx_req_valid
+     - in
+     - 1
+     - one debug request
+   * - tbl_ctx_req_write
+     - in
+     - 1
+     - 1 to write, 0 to read
+   * - tbl_ctx_req_flow
+     - in
+     - 11
+     - flow index
+   * - tbl_ctx_req_wdata
+     - in
+     - 57
+     - context to write
+   * - tbl_ctx_req_flip
+     - in
+     - 64
+     - mask XORed into the code word of a write
+   * - tbl_ctx_rsp_valid
+     - out
+     - 1
+     - the request is done
+   * - tbl_ctx_rsp_rdata
+     - out
+     - 57
+     - corrected context of a read (initial with error flag on a double error)
+   * - tbl_ctx_rsp_status
+     - out
+     - 2
+     - 0 clean, 1 corrected, 2 double error
+   * - tbl_init_done
+     - out
+     - 1
+     - the initializer has finished since the last core reset
+   * - tbl_single_errors
+     - out
+     - 16
+     - corrected errors since core reset, saturating
+   * - tbl_double_errors
+     - out
+     - 16
+     - double errors since core reset, saturating
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - core_clk
+     - port ``core_clk``
+     - 1.25 ns
+     - lanes, store, dispatcher, merge, access bridge
+   * - ctl_clk
+     - ``rxe_clock_divider``: an ICG on core_clk enabled every other cycle
+     - 2.5 ns, high for 625 ps
+     - register block and AXI4-Lite
+   * - scan_clk
+     - port ``core_clk`` in shift mode
+     - 10 ns
+     - every flop
+
+The divider's enable flop toggles every core cycle, and ctl_clk is generated
+with ``-edges {1 2 5}`` on the ICG output, so it stays a branch of the core
+tree and is balanced with it. Paths between core_clk and ctl_clk are
+synchronous single-cycle paths. Because one ctl_clk cycle spans two core
+cycles, every signal between the domains is a level that holds for at least
+two core cycles, or a toggle. ``ctl_phase`` is the enable flop's value: it is
+high in the core cycle that ends with a ctl_clk rising edge.
+
+Resets
+~~~~~~
+
+``core_rst_n`` and ``ctl_rst_n`` are asynchronous and active low. Both are
+synchronized to core_clk, assertion and release alike, by two
+``rxe_sync_cell`` stages, and then distributed as registered synchronous
+resets. The core domain enters reset 3 core cycles after its pin falls, and
+leaves it 3 cycles after the pin rises. ``in_tready`` is driven low in the
+same cycle in which the dispatcher enters reset, so no beat is taken while
+the logic behind the port is in reset. Beats accepted before that are
+discarded by the reset.
+
+The divider's enable flop is held at 0 while both synchronized resets are
+asserted, and toggles freely otherwise. So ctl_clk and ctl_phase keep their
+phase through either reset alone, and ctl_clk stops only in a joint reset.
+The control domain takes its reset from a core_clk register, which is
+released 4 core cycles after the divider starts, so the register block sees
+at least two ctl_clk edges in reset even when a joint reset ends with the
+control reset. While the control reset is asserted, the AXI4-Lite ready and
+valid outputs are forced low from the core side, so they are known even
+before ctl_clk has run.
+
+- A core reset alone returns the dispatcher, lanes, merge and store to idle,
+  and discards segments and matches in flight. Class tables and transition
+  memories keep their contents, and so do the configuration registers. The
+  ingress stays not ready until the store has initialized every context. The
+  dispatcher then drops beats until one with the segment-start bit, because
+  the source may be in mid-segment. Accesses to core resources while the core
+  is in reset or initializing get SLVERR, and so does an access that was in
+  progress when the core reset came. A late response to it is ignored.
+- A control reset alone returns every register to its reset value. RUN falls,
+  so the dispatcher accepts no new segment. A segment already started is
+  received to its end, and segments already accepted finish and deliver
+  their matches. The AXI4-Lite port accepts nothing while the reset is
+  asserted.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held
+   * - func
+     - core_clk, ctl_clk
+     - test_mode 0, scan_en 0
+   * - shift
+     - scan_clk on core_clk
+     - test_mode 1, scan_en 1
+
+In test mode the divider's ICG and every clock gate are held open by their test
+enable, so every flop shifts on scan_clk.
+
+DFT
+---
+
+Every flop is on a scan chain except the two stages of each ``rxe_sync_cell``.
+The registered reset flops after them are on the chains. Scan flops are
+``SDFHx*`` cells swapped in by our own odb script after the floorplan, and the
+chains are stitched by placement after global placement. Each partition has two
+chains, balanced within 10%. The top's ``scan_in[9:0]`` and ``scan_out[9:0]``
+carry the lanes' eight chains (lane ``k`` on chains ``2k`` and ``2k+1``) and
+the store's two chains, each followed by half of the top's own flops. In the
+RTL the scan outputs of the partitions are tied low.
