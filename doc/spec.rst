@@ -12,8 +12,9 @@ processor and is implemented in ASAP7.
 
 The byte-class table and the count-and-compare unit follow the FPGA matcher of
 "Research, design and implementation of a regular expression processing system
-on FPGA for network security" (the sections on the centralized
-character-matching block and on the constrained-repetition block). We keep both
+on FPGA for network security" (section "Methodology and approach", part 1 on
+the modular detect engine: the centralized character-matching block and the
+constrained-repetition block). We keep both
 ideas and replace the NFA with a counter-guarded DFA.
 
 Ports, registers and the rules at shared resources are given in
@@ -246,7 +247,14 @@ all of these hold:
 - No older waiting segment of F exists, in any lane.
 - F is not active in any slot other than S.
 
-Among the segments that may be staged to S, the oldest is staged. F may
+Among the segments that may be staged to S, the oldest is staged. The
+scheduler keeps each slot's flows from the lane's events. When a slot reports
+a save acknowledgment (``seg_saved``) and a new save (``seg_done`` with
+``seg_done_save``) in the same cycle, the acknowledgment belongs to the older
+save and is applied first, so the slot still holds the flow of the new save.
+Applied the other way round, the flow would look inactive while its save is
+still queued, and another lane could restore it early. The protocol models
+found this case (see :doc:`protocol_models`). F may
 therefore be staged to S while S still scans F or saves F. In the first case
 the lane keeps the context (no save and no restore). In the second case the
 lane issues the restore only after the save is acknowledged. So a restore of
@@ -695,14 +703,17 @@ the logic behind the port is in reset. Beats accepted before that are
 discarded by the reset.
 
 The divider's enable flop is held at 0 while both synchronized resets are
-asserted, and toggles freely otherwise. So ctl_clk and ctl_phase keep their
+asserted, and toggles freely otherwise. It has no other reset, so power-up
+must begin with both resets asserted together. So ctl_clk and ctl_phase keep their
 phase through either reset alone, and ctl_clk stops only in a joint reset.
 The control domain takes its reset from a core_clk register, which is
 released 4 core cycles after the divider starts, so the register block sees
 at least two ctl_clk edges in reset even when a joint reset ends with the
 control reset. While the control reset is asserted, the AXI4-Lite ready and
 valid outputs are forced low from the core side, so they are known even
-before ctl_clk has run.
+before ctl_clk has run. The core register that forces them changes only at a
+core edge that is also a ctl_clk edge, or while the divider is held, so its
+paths to these pins are timed over a whole ctl_clk cycle.
 
 - A core reset alone returns the dispatcher, lanes, merge and store to idle,
   and discards segments and matches in flight. Class tables and transition
@@ -748,3 +759,133 @@ chains, balanced within 10%. The top's ``scan_in[9:0]`` and ``scan_out[9:0]``
 carry the lanes' eight chains (lane ``k`` on chains ``2k`` and ``2k+1``) and
 the store's two chains, each followed by half of the top's own flops. In the
 RTL the scan outputs of the partitions are tied low.
+
+Floorplan
+---------
+
+The top's outline is an L of about 370 um by 260 um. A notch of 40% of the
+width (148 um) and 35% of the height (91 um) in the northeast corner belongs to
+the packet buffer, and holds no cell, wire or grid of ours. The ingress enters
+on the west edge, the match link leaves on the north edge west of the notch,
+and AXI4-Lite, ``ctl_phase``, the resets, scan and the clock are on the south
+edge.
+
+::
+
+          x=0          104  116         220                      370
+  y=260   +-------------+----+-----------+
+          |   lane 0    | mrg|  lane 1   |          notch
+          |             |    |           |     (packet buffer)
+  y=169   |             |    |           +------------------------+
+  y=157   +-------------+----+-----------+------------------------+
+          |  dispatcher and scheduler band (top logic)            |
+  y=145   +-------------+---+---------------------+---+-----------+
+          |   lane 2    |   |    context store    |   |  lane 3   |
+          |             |   |                     |   |           |
+  y=20    +-------------+---+---------------------+---+-----------+
+  y=0     |   register block, clock divider, reset synchronizers  |
+
+- All four lane slots are the same size, since one hardened lane is placed
+  four times. Lanes 2 and 3 are mirrored, so that every lane's pins face the
+  dispatcher band.
+- The store sits in the middle of the bottom row, below the band, so each
+  lane port is one cycle of wire from it. The dispatcher sits at the west end
+  of the band, next to the ingress pins, and the merge under the north edge
+  between lanes 0 and 1.
+- Plain channels between partitions are at most 12 um. Top logic goes in the
+  bands only.
+
+Inside the lane, the four banks stand two on each side of a central column,
+with their pins facing inward, and the step unit and class table sit between
+them. This keeps the row-address fanout of the counter loop short, because the
+loop ends at those pins and the B0 transition limit falls on them. The channels
+in front of the SRAM pins are kept at low placement density, with room for
+about five hold buffers for each SRAM input pin. The store's eight banks stand
+as four columns of two around two pin channels.
+
+The starting utilization is 52% for the lane and 50% for the store, counted
+as cells, taps and macros over the core area at global placement. Our own
+script measures it, over the real L shape at the top.
+
+.. list-table:: First sizes
+   :header-rows: 1
+
+   * - level
+     - macros
+     - cells (plan)
+     - utilization
+     - core
+   * - rxe_lane
+     - 4 x 702 um2 = 2,809 um2
+     - 20,000, about 2,600 um2
+     - 52%
+     - about 10,400 um2, 104 um by 100 um
+   * - rxe_context_store
+     - 8 x 702 um2 = 5,618 um2
+     - 19,000, about 2,470 um2
+     - 50%
+     - about 16,200 um2, 130 um by 125 um
+   * - rxe_cluster
+     - 4 lanes and the store
+     - 13,000, about 1,700 um2
+     -
+     - 370 um by 260 um less the notch, 82,700 um2
+
+The top row holds two lanes and the merge in 104 + 12 + 104 = 220 um, west of
+the notch at 222 um. The bottom row holds 104 + 12 + 130 + 12 + 104 = 362 um.
+The sizes are redone from each level's synthesis, and the flow derives the
+lane and store slots from the placed abstracts.
+
+Power
+-----
+
+The partitions route on M1 to M6 and bring VDD and VSS out as M6 pins. The top
+routes on M1 to M7 and joins the partitions from M7. Cell rails are on M1,
+with straps on M5 and M6 (and M7 at the top). Each SRAM is fed by M5 straps
+across its M4 supply pins.
+
+Static IR drop is at most 3% of the supply on each rail, judged at SS
+(0.63 V, so 18.9 mV), with 2.0 mW counted for every SRAM. The drops of the
+levels add, so the budget is shared as 1.5% (9.45 mV) within a partition and
+1.5% at the top.
+
+Timing budgets
+--------------
+
+At SS the period is 1,250 ps. Setup uncertainty is 40 ps and hold
+uncertainty 5 ps. On-chip variation is 5% early and late on cells and nets,
+and 10% on the SRAMs, whose view is typical only.
+
+The counter loop runs from the record register through the 4:1 counter
+select, two 11-bit compares, the target multiplexer and the first-byte and
+table-access selects, to the address pins of four banks, which need about
+55 ps of setup. We estimate 550 ps, so the loop has room. The closure target is
+to keep at least 150 ps of slack on it in the A0 layout, because the B0
+transition fix upsizes this fanout.
+
+Other known risks are the 256-way class-table read (a stage of its own), the
+store's request crossbar and its SEC-DED return path (registered on both
+sides), the scheduler's compare of 24 waiting segments against 24 active
+places (a registered eligibility stage ahead of the pick), and hold into the
+SRAMs' pins, which need about 50 ps at every corner.
+
+Every partition port is registered on both sides, so a path between
+partitions at the top is one flop, a wire across a channel, and one flop.
+The partition port budgets split the period between the two sides of that
+path.
+
+ECO readiness
+-------------
+
+The B0 stepping raises hold uncertainty to 10 ps and limits data-net
+transition to 75 ps, on the routed A0 database. Placement, SRAMs, pins and
+clock tree stay frozen. At most 3% of the instances may be added or resized
+per level, and at most 2% of cells may move in legalization.
+
+At SS an INVx1 reaches 75 ps at about 2.4 fF, so ordinary nets of fanout four
+pass 100 ps and fail 75 ps, far more of them than 3% of the instances could
+fix. The A0 flow therefore repairs slew and hold with margins of our own, a
+slew target under 100 ps on data nets and a hold margin, while A0 is signed
+off at the base figures and within the 8% hold-buffer cap. The first routed
+run counts the nets between 75 and 100 ps and the hold endpoints within 5 ps,
+so the B0 budget is known early.

@@ -4,7 +4,8 @@ module rxe_clock_divider (
   input  logic divider_hold,
   input  logic test_mode,
   output logic ctl_clk,
-  output logic ctl_phase
+  output logic ctl_phase,
+  output logic ctl_edge
 );
 
   // ENABLE FLOP
@@ -28,6 +29,8 @@ module rxe_clock_divider (
       ctl_phase <= ~enable;
     end
   end
+
+  assign ctl_edge = enable;
 
   // CLOCK GATE
   rxe_clock_gate u_gate (

@@ -60,12 +60,14 @@ module rxe_cluster
   logic              divider_hold;
   logic              ctl_reset;
   logic              ctl_reset_core;
+  logic              ctl_edge;
   logic              ctl_clk;
 
   rxe_reset_sync u_reset_sync (
     .core_clk         (core_clk),
     .core_rst_n       (core_rst_n),
     .ctl_rst_n        (ctl_rst_n),
+    .ctl_edge         (ctl_edge),
     .core_reset_next  (core_reset_next),
     .core_reset       (core_reset),
     .core_reset_lane  (core_reset_lane),
@@ -80,7 +82,8 @@ module rxe_cluster
     .divider_hold (divider_hold),
     .test_mode    (test_mode),
     .ctl_clk      (ctl_clk),
-    .ctl_phase    (ctl_phase)
+    .ctl_phase    (ctl_phase),
+    .ctl_edge     (ctl_edge)
   );
 
   // PARTITION NETS

@@ -5,6 +5,7 @@ module rxe_reset_sync
   input  logic             core_clk,
   input  logic             core_rst_n,
   input  logic             ctl_rst_n,
+  input  logic             ctl_edge,         // this core cycle ends with a ctl_clk edge
 
   output logic             core_reset_next,  // value of the core resets after the next edge
   output logic             core_reset,
@@ -63,8 +64,17 @@ module rxe_reset_sync
   end
 
   always_ff @(posedge core_clk) begin
-    ctl_reset <= divider_hold | ctl_request | (release_count != 3'(RELEASE_CYCLES));
     ctl_reset_core <= divider_hold | ctl_request | (release_count != 3'(RELEASE_CYCLES));
+  end
+
+  // The copy that forces the AXI4-Lite outputs low changes only at a core
+  // edge that is also a ctl_clk edge, or while the divider is held, so its
+  // paths to those outputs span a whole ctl_clk cycle. The SDC relies on this
+  // with a two-cycle multicycle path.
+  always_ff @(posedge core_clk) begin
+    if (ctl_edge | divider_hold) begin
+      ctl_reset <= divider_hold | ctl_request | (release_count != 3'(RELEASE_CYCLES));
+    end
   end
 
 endmodule

@@ -1,0 +1,56 @@
+include = "signoff/rxe_cluster.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/rxe_cluster/1_synth.v"
+odb = "build/rxe_cluster/6_final.odb"
+gds = "build/rxe_cluster/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/rxe_cluster.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/rxe_cluster_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "rxe_lane"
+lef = "build/rxe_lane/abstract/rxe_lane.lef"
+gds = "build/rxe_lane/6_final.gds"
+lib = { slow = "build/rxe_lane/abstract/rxe_lane_SS.lib", typical = "build/rxe_lane/abstract/rxe_lane_TT.lib", fast = "build/rxe_lane/abstract/rxe_lane_FF.lib" }
+
+[[macro]]
+name = "rxe_context_store"
+lef = "build/rxe_context_store/abstract/rxe_context_store.lef"
+gds = "build/rxe_context_store/6_final.gds"
+lib = { slow = "build/rxe_context_store/abstract/rxe_context_store_SS.lib", typical = "build/rxe_context_store/abstract/rxe_context_store_TT.lib", fast = "build/rxe_context_store/abstract/rxe_context_store_FF.lib" }
+
+# Scan ports are timed in both modes, at half the period.
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# The shift mode has no entry of its own: with every scan enable held high it only shifts the chains,
+# and sign-off does not search it. No reset bypass exists for a capture mode to find.
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized to core_clk by two rxe_sync_cell stages"
