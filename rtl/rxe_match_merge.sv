@@ -87,8 +87,11 @@ module rxe_match_merge
   logic [LANE_BITS-1:0]  last_grant;
   logic [LANE_BITS-1:0]  grant;
   logic                  grant_valid;
+  logic                  skid_valid;
 
-  assign load = ~match_valid | match_ready;
+  // The arbiter runs whenever the skid register is empty, so match_ready
+  // reaches only the output and skid registers and not the lane buffers.
+  assign load = ~skid_valid;
 
   // The lane after the last one served comes first.
   always_comb begin
@@ -130,17 +133,34 @@ module rxe_match_merge
     end
   end
 
+  logic [MATCH_BITS-1:0] offer;
+  logic [MATCH_BITS-1:0] skid_data;
+  logic                  output_free;
+
+  assign offer = {head[MATCH_BITS-1:4], grant, head[1:0]};
+  assign output_free = ~match_valid | match_ready;
+
   always_ff @(posedge core_clk) begin
     if (core_reset) begin
       match_valid <= 1'b0;
-    end else if (load) begin
-      match_valid <= grant_valid;
+      skid_valid <= 1'b0;
+    end else if (output_free) begin
+      match_valid <= skid_valid | grant_valid;
+      skid_valid <= 1'b0;
+    end else if (load && grant_valid) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (load && grant_valid) begin
-      match_data <= {head[MATCH_BITS-1:4], grant, head[1:0]};
+    if (output_free) begin
+      match_data <= skid_valid ? skid_data : offer;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!output_free && load && grant_valid) begin
+      skid_data <= offer;
     end
   end
 
