@@ -55,12 +55,24 @@
     "files": [
       "model/rxe_model_pkg.sv",
       "tb/rxe_tb_pkg.sv",
+      "tb/rxe_tb_if.sv",
+      "tb/rxe_bench_pkg.sv",
       "tb/rxe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rates",
+      "+test=core_reset",
+      "+test=control_reset",
+      "+test=joint_reset",
+      "+test=secded",
+      "+test=short",
+      "+test=rules",
+      "+test=config",
+      "+test=backpressure",
+      "+test=stress"
     ]
   },
   "spec": "doc/spec.rst",

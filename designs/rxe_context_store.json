@@ -48,13 +48,25 @@
       "rtl/rxe_cluster.sv",
       "model/rxe_model_pkg.sv",
       "tb/rxe_tb_pkg.sv",
+      "tb/rxe_tb_if.sv",
+      "tb/rxe_bench_pkg.sv",
       "tb/rxe_tb.sv"
     ],
     "inc": [],
     "data": [],
     "instance": "dut.u_context_store",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=rates",
+      "+test=core_reset",
+      "+test=control_reset",
+      "+test=joint_reset",
+      "+test=secded",
+      "+test=short",
+      "+test=rules",
+      "+test=config",
+      "+test=backpressure",
+      "+test=stress"
     ]
   },
   "spec": "doc/spec.rst",

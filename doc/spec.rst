@@ -226,8 +226,11 @@ Dispatch
 ~~~~~~~~
 
 The dispatcher writes each incoming segment into a free chunk. It takes the
-lane whose slot already scans or holds staged the segment's flow, when that
-lane has a free chunk. Otherwise it takes the lane with the most free chunks,
+lane that already holds the segment's flow, when that lane has a free chunk.
+A lane holds a flow when one of its slots scans it or has it staged, or when
+the flow's youngest waiting segment is in that lane. Back-to-back segments of
+one flow therefore gather in one lane and are kept in one slot, without a
+save and restore between them. Otherwise it takes the lane with the most free chunks,
 round robin among equal lanes. The ingress waits (``in_tready`` low) only when
 no lane has a free chunk, or the cluster is stopped, in reset or
 initializing. So a flow holds up the ingress only by filling every chunk.
@@ -709,7 +712,9 @@ phase through either reset alone, and ctl_clk stops only in a joint reset.
 The control domain takes its reset from a core_clk register, which is
 released 4 core cycles after the divider starts, so the register block sees
 at least two ctl_clk edges in reset even when a joint reset ends with the
-control reset. While the control reset is asserted, the AXI4-Lite ready and
+control reset. A control reset alone therefore ends, as seen at the
+AXI4-Lite port, 9 to 10 core cycles after ``ctl_rst_n`` rises, and a
+transfer held valid through it is taken at most 14 core cycles after the rise. While the control reset is asserted, the AXI4-Lite ready and
 valid outputs are forced low from the core side, so they are known even
 before ctl_clk has run. The core register that forces them changes only at a
 core edge that is also a ctl_clk edge, or while the divider is held, so its

@@ -1,4 +1,3 @@
-// Transaction-level reference model of the RXE cluster.
 package rxe_model_pkg;
 
   // SIZES
@@ -153,17 +152,25 @@ package rxe_model_pkg;
     record_t     records [STATES][CLASSES];
     logic [63:0] code_words [FLOWS];
 
+    // run-time bounds keep the simulator from unrolling the table loops
+    int state_count = STATES;
+    int class_count = CLASSES;
+    int counter_count = COUNTERS;
+    int flow_count = FLOWS;
+    int byte_count = 256;
+
     function new();
-      foreach (class_table[b])
+      for (int b = 0; b < byte_count; b++)
         class_table[b] = '0;
-      foreach (records[s, c])
-        records[s][c] = make_record(s, s, 0, 0, COUNTER_MAX, 8'h00, 0);
+      for (int s = 0; s < state_count; s++)
+        for (int c = 0; c < class_count; c++)
+          records[s][c] = make_record(s, s, 0, 0, COUNTER_MAX, 8'h00, 0);
       reset_contexts();
     endfunction
 
     // the initializer writes the all-zero code word to every flow
     function void reset_contexts();
-      foreach (code_words[f])
+      for (int f = 0; f < flow_count; f++)
         code_words[f] = '0;
     endfunction
 
@@ -232,18 +239,18 @@ package rxe_model_pkg;
     function void reachable(ref bit seen [STATES]);
       int frontier [$];
       bit used [CLASSES];
-      foreach (seen[s])
+      for (int s = 0; s < state_count; s++)
         seen[s] = 1'b0;
-      foreach (used[c])
+      for (int c = 0; c < class_count; c++)
         used[c] = 1'b0;
-      foreach (class_table[b])
+      for (int b = 0; b < byte_count; b++)
         used[class_table[b]] = 1'b1;
       seen[0] = 1'b1;
       frontier.push_back(0);
       while (frontier.size() > 0) begin
         int s;
         s = frontier.pop_front();
-        for (int c = 0; c < CLASSES; c++) begin
+        for (int c = 0; c < class_count; c++) begin
           if (used[c]) begin
             int targets [2];
             targets[0] = int'(records[s][c].pass);
@@ -266,21 +273,23 @@ package rxe_model_pkg;
       bit seen [STATES];
       bit counts [STATES][COUNTERS];
       reachable(seen);
-      foreach (counts[s, k]) begin
-        counts[s][k] = 1'b0;
-        for (int c = 0; c < CLASSES; c++)
-          if (records[s][c].action[2*k +: 2] == ACTION_INCREMENT)
-            counts[s][k] = 1'b1;
+      for (int s = 0; s < state_count; s++) begin
+        for (int k = 0; k < counter_count; k++) begin
+          counts[s][k] = 1'b0;
+          for (int c = 0; c < class_count; c++)
+            if (records[s][c].action[2*k +: 2] == ACTION_INCREMENT)
+              counts[s][k] = 1'b1;
+        end
       end
-      for (int k = 0; k < COUNTERS; k++) begin
-        for (int c = 0; c < CLASSES; c++) begin
+      for (int k = 0; k < counter_count; k++) begin
+        for (int c = 0; c < class_count; c++) begin
           bit starts;
           bit counted;
           int start_state;
           int count_state;
           starts = 1'b0;
           counted = 1'b0;
-          for (int s = 0; s < STATES; s++) begin
+          for (int s = 0; s < state_count; s++) begin
             if (seen[s]) begin
               logic [1:0] code;
               code = records[s][c].action[2*k +: 2];
