@@ -336,7 +336,10 @@ Full rate
 Each slot takes a byte every other cycle, so a lane scans one byte a cycle and
 the cluster 4 bytes a cycle, 25.6 Gb/s at 800 MHz. That is the peak, so the
 rated rate allows no idle slot cycle. One flow alone is scanned at 0.5 byte a
-cycle, since its bytes are sequential.
+cycle at most, since its bytes are sequential. A single flow that fills every
+chunk still moves to another lane whenever its lane is full, and each move
+costs a save and a restore of about 20 cycles, so it scans at about 0.46 byte
+a cycle.
 
 A slot switches segments without a bubble when the next segment is staged and
 its context present before the current one ends. After a segment of ``b``

@@ -136,6 +136,7 @@ module rxe_dispatcher
   logic                    finish;
   logic [3:0]              keep_count;
   logic [LENGTH_BITS-1:0]  finish_length;
+  logic [FLOW_BITS-1:0]    finish_flow;
   logic                    finish_empty;
   logic [LANE_BITS-1:0]    target_lane;
   logic [CHUNK_BITS-1:0]   target_chunk;
@@ -168,6 +169,7 @@ module rxe_dispatcher
   end
 
   assign finish_empty = finish_length == '0;
+  assign finish_flow = beat_start ? beat_flow : segment_flow;
   assign target_lane = new_segment ? allocate_lane : segment_lane;
   assign target_chunk = new_segment ? allocate_chunk : segment_chunk;
 
@@ -255,6 +257,7 @@ module rxe_dispatcher
   end
 
   // LANE CHOICE
+  logic [LANES-1:0]                    waiting_affinity;
   logic [LANES-1:0]                    affinity;
   logic [LANES-1:0]                    affinity_free;
   logic [LANES-1:0]                    most_free;
@@ -264,7 +267,7 @@ module rxe_dispatcher
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      affinity[l] = 1'b0;
+      affinity[l] = waiting_affinity[l];
       for (int s = 0; s < SLOTS; s++) begin
         if (scanning_valid[l][s] && scanning_flow[l][s] == beat_flow) begin
           affinity[l] = 1'b1;
@@ -382,7 +385,7 @@ module rxe_dispatcher
     if (finish) begin
       record_lane <= target_lane;
       record_chunk <= target_chunk;
-      record_flow <= beat_start ? beat_flow : segment_flow;
+      record_flow <= finish_flow;
       record_label <= beat_start ? beat_user[LABEL_BITS-1:0] : segment_label;
       record_length <= finish_length;
       record_new <= beat_start ? beat_user[12] : segment_new;
@@ -587,6 +590,36 @@ module rxe_dispatcher
       assign waiting_label[l][c] = entry_label;
       assign waiting_length[l][c] = entry_length;
       assign waiting_new[l][c] = entry_new;
+    end
+  end
+
+  // WAITING AFFINITY
+  // The pin flow is compared a cycle ahead with what the finished segment and
+  // each waiting entry will hold next, so the chunk choice only gates the
+  // registered matches with the valid and tail bits. A finished segment is
+  // the youngest of its flow and wins over the tail it will follow.
+  logic                              record_match;
+  logic [LANES-1:0][CHUNKS-1:0]      entry_match;
+  logic                              record_affinity;
+
+  always_ff @(posedge core_clk) begin
+    record_match <= finish ? (in_tid == finish_flow) : (in_tid == record_flow);
+    for (int l = 0; l < LANES; l++) begin
+      for (int c = 0; c < CHUNKS; c++) begin
+        entry_match[l][c] <= create[l][c] ? (in_tid == record_flow) : (in_tid == waiting_flow[l][c]);
+      end
+    end
+  end
+
+  assign record_affinity = record_valid & record_match;
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      if (record_affinity) begin
+        waiting_affinity[l] = record_lane == LANE_BITS'(l);
+      end else begin
+        waiting_affinity[l] = |(entry_match[l] & waiting_valid[l] & tail[l]);
+      end
     end
   end
 
