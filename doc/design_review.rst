@@ -6,7 +6,7 @@ reviewers who had no part in it. Each row gives the failing case that they
 worked through, its severity, the fix now in the specification, and the test
 or run that covers it. Rows R1 to R13 come from the first review, and rows C1
 to C5 from a second reading of the plan. A covering test marked "not run yet"
-exists only as a plan.
+exists only as a plan. Runs are named as in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +25,9 @@ exists only as a plan.
      - serious
      - One save outstanding per slot. A flow stays active until its save is
        acknowledged, and a restore is issued only after that.
-     - Murphi models (messages and pipeline); bench run with 1-byte and
-       8-byte segments under bank contention. Not run yet.
+     - Murphi models (messages and pipeline), 11 checks pass and 7 planted
+       faults caught; bench run ``short`` (1-byte and 8-byte segments under
+       bank contention) passes, run B1.
    * - R2
      - Nine flows send 32-byte segments in turn. With flow affinity the
        ninth shares a slot with the first and the cluster scans 2.25 bytes a
@@ -35,8 +36,8 @@ exists only as a plan.
      - Segments go into a free chunk of any lane, a flow is bound only while
        scanned, staged or saved, and the scheduler stages the oldest
        eligible segment.
-     - Workload run (FIGURE scan_gbps), nine heavy flows, back-to-back
-       segments of one flow. Not run yet.
+     - Workload run: 25.600 Gb/s. Nine heavy flows: 3.19 bytes a cycle.
+       One flow back to back: 0.46 bytes a cycle. Run B1.
    * - R3
      - Unanchored ``a.{100}z`` on overlapping candidates needs two counts
        live at once, and one counter holds one.
@@ -44,8 +45,9 @@ exists only as a plan.
      - Bounded repetition is limited to classes that cannot start a new
        occurrence while one is counted. The model refuses tables that break
        it where it can tell.
-     - Bench case ``a[^a]{100}z`` on overlapping candidates; specification,
-       Supported rules. Not run yet.
+     - Bench run ``rules`` (``a[^a]{100}z`` on overlapping candidates)
+       passes, and the model refuses ``a.{100}z``; run B1. Specification,
+       Supported rules.
    * - R4
      - With the core reset held, an enable reset to 0 stops ctl_clk, reset
        to 1 runs the register block at 800 MHz, and no reset leaves
@@ -53,8 +55,8 @@ exists only as a plan.
      - serious
      - The enable is held only in a joint reset and toggles otherwise, so
        ctl_clk and ctl_phase keep their phase through either reset alone.
-     - Bench runs with each reset alone in mid-traffic and an access in the
-       first cycle after each; four-state reset simulation. Not run yet.
+     - Bench runs ``core_reset`` and ``control_reset`` pass, run B1. The
+       four-state reset simulation is not run yet.
    * - R5
      - A core reset in mid-segment took the tail of the old segment as a new
        one, with offsets 0 to 15 instead of 16 to 31.
@@ -62,22 +64,22 @@ exists only as a plan.
      - in_tready falls with the dispatcher's reset, ``in_tuser[13]`` marks
        every segment start, and after a core reset beats are dropped until
        a start.
-     - Bench run with core_rst_n asserted in mid-segment. Not run yet.
+     - Bench run ``core_reset`` (core reset in mid-segment) passes, run B1.
    * - R6
      - Lane 1's slot in the floorplan was 58 um by 110 um and could not hold
        four SRAMs and the buffer and table flops.
      - serious
      - All lane slots are equal and sized from synthesis, and the top is
        about 370 um by 260 um.
-     - Top floorplan with the placed lane and store abstracts; utilization
-       script at every level. Not run yet.
+     - Top floorplan and placement with the placed abstracts, run P4;
+       the target check measures utilization at every level.
    * - R7
      - Two columns of four store banks are 168 um tall, above the store's
        136 um slot.
      - serious
      - The store is about 130 um by 125 um with four columns of two banks
        around two pin channels.
-     - Store floorplan and placement run with its picture. Not run yet.
+     - Store floorplan and placement with its picture, run P2.
    * - R8
      - At SS an INVx1 reaches 75 ps at about 2.4 fF, so ordinary nets of
        fanout four fail the B0 transition limit, far more than 3% of the
@@ -86,40 +88,45 @@ exists only as a plan.
      - The A0 flow repairs slew and hold with margins of our own, and A0 is
        signed off at the base figures within the 8% hold-buffer cap.
      - Count of nets between 75 and 100 ps and hold endpoints within 5 ps
-       in the first routed run of every level. Not run yet.
+       in the first routed run of every level. Not run yet, since no level
+       is routed.
    * - R9
      - The cell counts in the limits are twice the plan, so with the 1.5
        ratio a netlist three times the plan passes the size check.
      - serious
      - None. The planned counts are estimates and the limit is a ceiling
        against a runaway netlist.
-     - Placed cells per level against the plan, from the first synthesis.
-       Not run yet.
+     - Cells against the plan from the first synthesis, runs P1 to P4:
+       14,877, 13,516 and 18,129. The plan is corrected in the
+       specification.
    * - R10
      - ``ab{1,2047}c`` on 2,048 b's matches, because the counter saturates
        at 2,047.
      - minor
      - m = 2,047 means no upper bound, so bounds run to 2,046.
-     - Bench cases at 2,046 and 2,047 repetitions. Not run yet.
+     - Bench run ``rules`` (2,046 and 2,047 repetitions) passes, run B1.
    * - R11
      - A reused flow's first segment, staged behind the old connection's
        last one, kept the old counters.
      - minor
      - The new-flow bit wins, and the initial context is used.
-     - Bench case that reuses a flow index so. Not run yet.
+     - Bench run ``rules`` (a reused flow index) passes, run B1.
    * - R12
      - One rule kept synchronizer flops off the chains and another only their
        first stages, and later stages would need an asynchronous clear.
      - minor
      - Every stage of rxe_sync_cell stays off the chains, and the registered
        reset flops after it are on them.
-     - Chain check in CI and the scan-shift simulation. Not run yet.
+     - The target check in CI traces every chain of the placed lane and
+       finds no synchronizer stage on it. The scan-shift simulation is not
+       run yet.
    * - R13
      - State, four counters and the error flag are 51 bits, not 57.
      - minor
      - 57 data bits with 6 reserved bits written as zero, in a (64,57)
        SEC-DED code.
-     - Bench run injecting an error at every code position. Not run yet.
+     - Bench run ``secded`` (an error at each of the 64 positions) passes,
+       run B1.
    * - C1
      - Flows 0 to 7 send 32-byte segments, then again in the order 1, 2, 3,
        0, 5, 6, 7, 4. Every flow is active, so nothing can be staged and
@@ -132,8 +139,8 @@ exists only as a plan.
        interleaving that the source must supply for full rate, and the
        workload runs at that limit. A burst of one flow can still fill
        every chunk, which is the source's side of the rule.
-     - Workload run at the interleaving limit; nine heavy flows;
-       back-to-back segments of one flow. Not run yet.
+     - Workload run at the interleaving limit, 25.600 Gb/s; nine heavy
+       flows 3.19 and one flow 0.46 bytes a cycle, run B1.
    * - C2
      - At power-up both resets are low, the divider is held, and ctl_clk has
        no edges. Released with the control reset first, the control reset
@@ -143,8 +150,8 @@ exists only as a plan.
        comes from a core_clk register released 4 cycles after the divider
        starts, and the AXI4-Lite outputs are held low from the core side
        until then.
-     - Bench run with a joint reset released control first; four-state
-       reset simulation. Not run yet.
+     - Bench run ``joint_reset`` passes, run B1. The four-state reset
+       simulation is not run yet.
    * - C3
      - RUN is cleared while a segment of flow F waits for F's save. For a few
        cycles every lane is idle, and a transition-memory write is accepted
@@ -153,8 +160,7 @@ exists only as a plan.
      - Idle is defined for the whole cluster: nothing partly received,
        waiting, staged, scanning or saving, nothing in flight to a lane, no
        restore or save outstanding. All three access types use it.
-     - Bench run with a table access while segments wait and while the
-       source pauses in mid-segment. Not run yet.
+     - Bench run ``config`` passes, run B1.
    * - C4
      - core_rst_n falls just before a clock edge. An asynchronous in_tready
        fall reaches the parser inside its setup window, and the registered
@@ -162,13 +168,13 @@ exists only as a plan.
      - serious
      - Assertion is synchronized as well as release, and in_tready falls in
        the cycle in which the dispatcher enters reset.
-     - Bench run with core reset in mid-traffic checking that no beat is
-       lost or taken during reset; crossings check at sign-off. Not run yet.
+     - Bench run ``core_reset`` passes, run B1. The crossings check needs
+       a final netlist and is not run yet.
    * - C5
      - A context read is in progress when the core is reset. The store drops
        the request, and the register block waits for ever.
      - serious
      - An access in progress at a core reset ends with SLVERR, and a late
        response is ignored.
-     - Bench run with a core reset at each cycle of a context read. Not run
-       yet.
+     - Bench run ``core_reset`` (a core reset at each cycle of a context
+       read) passes, run B1.

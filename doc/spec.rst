@@ -33,26 +33,38 @@ design file and of the sign-off configuration.
    * - level
      - copies
      - planned cells
+     - first synthesis
      - SRAMs
      - contents
    * - rxe_lane
      - 4
      - 20,000
+     - 14,877
      - 4
      - segment buffer, serializer, class table, transition memory, step unit,
        context port, match queue, table access
    * - rxe_context_store
      - 1
      - 19,000
+     - 13,516
      - 8
      - request crossbar, eight context banks, SEC-DED encoder and decoder,
        initializer, debug port
    * - rxe_cluster
      - 1
      - 13,000
+     - 18,129
      - 0
      - dispatcher and scheduler, match merge, register block, access bridge,
        clock divider, reset synchronizers
+
+The first synthesis (run P1 to P4 in the run records) came out below the
+plan for the partitions and above it for the top. The lane is already at the
+deepest segment buffer (``SEGMENT_DEPTH`` 24), so no setting of the parameter
+brings it to 20,000, and nothing is padded. The corrected plan is about
+15,000 cells for the lane, 13,500 for the store and 18,000 for the top, about
+91,500 placed cells in all. The top is larger than planned because of the
+waiting list of 24 segments and the merge's four buffers of four match words.
 
 Every SRAM is a ``fakeram_256x64`` (256 words of 64 bits, single port,
 16.72 um by 42.0 um, pins on one long edge in M4) behind the wrapper
@@ -842,7 +854,33 @@ script measures it, over the real L shape at the top.
 The top row holds two lanes and the merge in 104 + 12 + 104 = 220 um, west of
 the notch at 222 um. The bottom row holds 104 + 12 + 130 + 12 + 104 = 362 um.
 The sizes are redone from each level's synthesis, and the flow derives the
-lane and store slots from the placed abstracts.
+lane and store slots from the placed abstracts. The first synthesis gave
+these outlines (runs P1 to P4):
+
+.. list-table:: Outlines from the first synthesis
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - area (um2)
+     - utilization at placement
+   * - rxe_lane
+     - 102.82 x 103.14
+     - 10,605
+     - 53.1%
+   * - rxe_context_store
+     - 127.17 x 127.17
+     - 16,172
+     - 51.8%
+   * - rxe_cluster
+     - 364.93 x 274.59, notch 146 x 96
+     - 100,206 (L: 86,190)
+     - 72.9% over the L
+
+The dispatcher band needed 715 routing tracks in the first top placement, so
+it is 22 um high rather than 12, and the top is 275 um high. The band is the
+marked band for top logic, and the plain channels between partitions stay
+within 12 um.
 
 Power
 -----
@@ -880,7 +918,12 @@ SRAMs' pins, which need about 50 ps at every corner.
 Every partition port is registered on both sides, so a path between
 partitions at the top is one flop, a wire across a channel, and one flop.
 The partition port budgets split the period between the two sides of that
-path.
+path. Each partition keeps 450 ps (36%) inside for its port flop, its wire to
+the pin and its buffering, and leaves 800 ps (64%) outside. A path from one
+partition to another then uses 450 + 40 + 450 ps, and the top has 310 ps for
+the wire between them. A top flop driving a partition input has 760 ps. The
+first placed lane used about 250 ps of its 450 on inputs and 176 ps on
+outputs. In shift mode the same split applies to the 10 ns scan period.
 
 ECO readiness
 -------------

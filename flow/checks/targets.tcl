@@ -278,7 +278,7 @@ note "routing layers $signal_layers"
 
 # SCAN CHAINS
 # Each chain runs from a scan_in port through SI and QN (or a partition's scan port pair) to a scan_out port.
-# A flop's QN also feeds its function, and repair may buffer the net, so the
+# A flop's QN also feeds its function, and repair and long hops add buffers, so the
 # next chain element is searched through buffers and inverters.
 proc next_hop {net {depth 0}} {
   set hops {}
@@ -295,7 +295,7 @@ proc next_hop {net {depth 0}} {
       lappend through $inst
     }
   }
-  if {[llength $hops] == 0 && $depth < 4} {
+  if {[llength $hops] == 0 && $depth < 40} {
     foreach inst $through {
       set out [[$inst findITerm Y] getNet]
       if {$out eq "NULL"} {

@@ -1,0 +1,181 @@
+LEVEL ?= rxe_lane
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+RTL_DIRS ?= rtl
+SDC_DIR ?= flow/sdc
+
+LEVELS := rxe_lane rxe_context_store rxe_cluster
+PARTITIONS := rxe_lane rxe_context_store
+STAGES := synth floorplan pdn place
+
+FLOW := flow
+SCRIPTS := $(FLOW)/scripts
+STAMP := $(SCRIPTS)/stamp.sh
+RUN := $(SCRIPTS)/run_stage.sh
+
+export FLOW_HOME PLATFORM_DIR THREADS
+export FLOW_DIR := $(FLOW)
+export RTL_DIRS
+export TMPDIR := /tmp
+export QT_QPA_PLATFORM := offscreen
+
+.PHONY: all $(STAGES) abstract ci-place flow-selftest clean-level FORCE
+.DELETE_ON_ERROR:
+
+all: rxe_cluster-place
+
+$(STAGES) abstract:
+	$(MAKE) $(LEVEL)-$@
+
+# The lane from RTL through global placement with every check, then the checks' own test
+ci-place:
+	$(MAKE) rxe_lane-place
+	$(MAKE) flow-selftest
+
+# INPUTS
+# The RTL of a level is the file list that its last synthesis read, or every file before that.
+sdc_file = $(SDC_DIR)/$(1).sdc
+rtl_files = $(sort $(wildcard $(foreach dir,$(RTL_DIRS),$(dir)/*_pkg.sv) \
+  $(if $(wildcard $(BUILD)/$(1)/1_synth.deps),$(shell cat $(BUILD)/$(1)/1_synth.deps),$(foreach dir,$(RTL_DIRS),$(dir)/*.sv))))
+common_scripts = $(SCRIPTS)/platform.tcl $(FLOW)/levels/$(1).tcl
+odb_scripts = $(common_scripts) $(SCRIPTS)/util.tcl
+
+# The top's chains report counts the partitions' chains.
+partition_chains = $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/reports/scan_chains.txt))
+
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1))
+
+define level_rules
+
+# SIGNATURES
+synth_inputs_$(1) = THREADS=$(THREADS) RTL_DIRS="$(RTL_DIRS)" $(SCRIPTS)/synth.tcl $(call common_scripts,$(1)) \
+  $(wildcard $(foreach dir,$(RTL_DIRS),$(dir)/*_pkg.sv))
+
+$(BUILD)/$(1)/sig/synth.sig: FORCE
+	@$(STAMP) $$@ $$(synth_inputs_$(1)) $(call rtl_files,$(1))
+
+$(BUILD)/$(1)/sig/floorplan.sig: FORCE
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_replace.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
+
+$(BUILD)/$(1)/sig/pdn.sig: FORCE
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/pdn.tcl $(call odb_scripts,$(1))
+
+$(BUILD)/$(1)/sig/place.sig: FORCE
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/image.tcl \
+	  $(call odb_scripts,$(1)) $(call sdc_file,$(1)) $(call partition_chains,$(1))
+
+$(BUILD)/$(1)/sig/abstract.sig: FORCE
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/abstract.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
+
+# STAGES
+# The first synthesis of a level hashes every RTL file, so its signature is
+# written again from the file list that it read.
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/sig/synth.sig
+	@$(RUN) $(BUILD)/$(1)/logs/1_synth.log env $(call stage_env,$(1)) yosys -c $(SCRIPTS)/synth.tcl
+	@$(STAMP) $(BUILD)/$(1)/sig/synth.sig $$(synth_inputs_$(1)) @$(BUILD)/$(1)/1_synth.deps > /dev/null
+	@touch $$@
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/1_synth.v $(BUILD)/$(1)/sig/floorplan.sig
+	@$(RUN) $(BUILD)/$(1)/logs/2_floorplan.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/floorplan.tcl
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/2_floorplan.odb $(BUILD)/$(1)/sig/pdn.sig
+	@$(RUN) $(BUILD)/$(1)/logs/3_pdn.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/pdn.tcl
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/3_pdn.odb $(BUILD)/$(1)/sig/place.sig
+	@$(RUN) $(BUILD)/$(1)/logs/4_place.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/place.tcl
+
+$(BUILD)/$(1)/abstract/$(1).done: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/sig/abstract.sig
+	@$(RUN) $(BUILD)/$(1)/logs/5_abstract_SS.log env $(call stage_env,$(1)) CORNER=SS openroad -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl
+	@$(RUN) $(BUILD)/$(1)/logs/5_abstract_TT.log env $(call stage_env,$(1)) CORNER=TT openroad -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl
+	@$(RUN) $(BUILD)/$(1)/logs/5_abstract_FF.log env $(call stage_env,$(1)) CORNER=FF openroad -no_init -no_splash -exit $(SCRIPTS)/abstract.tcl
+	@touch $$@
+
+$(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_SS.lib: $(BUILD)/$(1)/abstract/$(1).done
+	@:
+
+$(1)-synth: $(BUILD)/$(1)/1_synth.v
+$(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
+$(1)-pdn: $(BUILD)/$(1)/3_pdn.odb
+$(1)-place: $(BUILD)/$(1)/4_place.odb
+$(1)-abstract: $(BUILD)/$(1)/abstract/$(1).done
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-abstract
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# The top reads the partitions' placed views.
+$(BUILD)/rxe_cluster/2_floorplan.odb: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef \
+  $(BUILD)/$(partition)/abstract/$(partition)_SS.lib)
+
+# Each check of the flow must stop a broken copy of the placed lane.
+flow-selftest: $(BUILD)/rxe_lane/4_place.odb
+	@$(RUN) $(BUILD)/rxe_lane/selftest/selftest.log env $(call stage_env,rxe_lane) SELFTEST_DIR=$(BUILD)/rxe_lane/selftest \
+	  openroad -no_init -no_splash -exit $(SCRIPTS)/selftest.tcl
+	@grep "^selftest" $(BUILD)/rxe_lane/selftest/selftest.log
+
+clean-level:
+	rm -rf $(BUILD)/$(LEVEL)
+
+FORCE:
+
+# CONTINUOUS INTEGRATION
+# The bench on every level, the lane through global placement, the
+# floorplan and scan targets, and the early sign-off of every level.
+SIGNOFF_CHECKS ?= lock,design,bench
+CI_DIR := $(BUILD)/ci
+
+ci: ci-function ci-place ci-targets ci-early
+	@echo "ci: all checks passed"
+
+ci-function:
+	@mkdir -p $(CI_DIR)
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(CI_DIR)/function-$$level || exit 1; \
+	done
+
+# Targets on the placed lane; each planted fault must make the check fail.
+TARGET_FAULTS := orientation pin_side chain layer keepout
+target_check = env LEVEL=$(1) ODB=$(BUILD)/$(1)/4_place.odb FLOORPLAN_ODB=$(BUILD)/$(1)/3_pdn.odb \
+  SETTINGS=$(FLOW)/levels/$(1).tcl PLATFORM_DIR=$(PLATFORM_DIR) \
+  PARTITION_LEFS="$(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef))"
+
+targets-%: $(BUILD)/%/4_place.odb
+	@$(RUN) $(BUILD)/$*/logs/targets.log $(call target_check,$*) REPORT=$(BUILD)/$*/reports/targets.txt \
+	  openroad -no_init -no_splash -exit $(FLOW)/checks/targets.tcl
+	@tail -n 1 $(BUILD)/$*/reports/targets.txt
+
+ci-targets: targets-rxe_lane
+	@mkdir -p $(CI_DIR)
+	@for fault in $(TARGET_FAULTS); do \
+	  if $(call target_check,rxe_lane) BREAK=$$fault REPORT=$(CI_DIR)/targets-$$fault.txt \
+	    openroad -no_init -no_splash -exit $(FLOW)/checks/targets.tcl > $(CI_DIR)/targets-$$fault.log 2>&1; then \
+	    echo "targets: planted fault $$fault was not caught"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL" $(CI_DIR)/targets-$$fault.txt || { echo "targets: planted fault $$fault stopped the check without a finding"; exit 1; }; \
+	  echo "targets: planted fault $$fault caught: $$(grep -m1 '^FAIL' $(CI_DIR)/targets-$$fault.txt)"; \
+	done
+
+# The lane on its placed database; the store and the top on their netlists,
+# with the partitions' views that the top's configuration names.
+ci-early: $(BUILD)/rxe_lane/4_place.odb $(BUILD)/rxe_context_store/1_synth.v $(BUILD)/rxe_cluster/1_synth.v \
+  $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).done)
+	signoff run signoff/rxe_lane.toml --early $(BUILD)/rxe_lane/4_place.odb -j $(THREADS) --out $(CI_DIR)/early-rxe_lane
+	signoff run signoff/rxe_context_store.toml --early $(BUILD)/rxe_context_store/1_synth.v -j $(THREADS) --out $(CI_DIR)/early-rxe_context_store
+	signoff run signoff/rxe_cluster.toml --early $(BUILD)/rxe_cluster/1_synth.v -j $(THREADS) --out $(CI_DIR)/early-rxe_cluster
+
+.PHONY: ci ci-function ci-targets ci-early
+
+# Small placement pictures for runs/ (the committed copies are made by this target)
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
+	@for level in $(LEVELS); do \
+	  $(RUN) $(BUILD)/$$level/logs/picture.log env $(call stage_env,$$level) PICTURE_DIR=runs/img \
+	    openroad -no_init -no_splash -exit $(SCRIPTS)/picture.tcl || exit 1; \
+	done
+.PHONY: pictures
+
+# Protocol models, outside CI (needs rumur)
+model:
+	bash model/murphi/run
+.PHONY: model

@@ -1,0 +1,186 @@
+# SYNTHESIS
+set level_planned_cells 13000
+set level_partitions {rxe_lane rxe_context_store}
+set level_synth_period_ps 1250
+
+# FLOORPLAN
+set level_core_margin 1.08
+set level_macro_halo 1.0
+set level_signal_layers {M2 M7}
+set level_supply_pin_layer M7
+set level_notch_width 0.40
+set level_notch_height 0.35
+set level_south_band 20.0
+
+# The dispatcher band carries the partitions' port nets along the die. At 12 um
+# the first global route estimate needed about 715 horizontal tracks at its
+# busiest column and spilled over the store and lane 1. M2, M4 and M6 give 42
+# tracks per um beside the power grid, and the band is sized for 80% use.
+set level_band_tracks 715
+set level_tracks_per_um 42.0
+set level_band_usage 0.80
+set level_dispatch_band [expr {ceil($level_band_tracks / ($level_tracks_per_um * $level_band_usage))}]
+
+set level_merge_width 12.0
+set level_channel 10.0
+
+# PLACEMENT
+set level_place_density 0.55
+set level_scan_chains 10
+set level_own_chains {8 9}
+
+# Partition instances in chain order: lane k on chains 2k and 2k+1, then the store
+proc level_scan_partitions {} {
+  set lanes [insts_of_master rxe_lane]
+  set store [insts_of_master rxe_context_store]
+  return [list rxe_lane $lanes rxe_context_store $store]
+}
+
+proc lane_instance {index} {
+  foreach inst [insts_of_master rxe_lane] {
+    if {[regexp {lane\\?\[([0-9]+)\\?\]} [$inst getName] -> number] && $number == $index} {
+      return $inst
+    }
+  }
+  error "no lane $index"
+}
+
+# The outline is an L. Lanes 0 and 1 stand on the north edge with the match
+# merge between them, west of the notch. The dispatcher band runs below them,
+# and lanes 2 and 3 stand in the bottom row with the store between them,
+# all pins facing the band. The register block, the divider and the reset
+# synchronizers take the band along the south edge.
+proc level_floorplan {} {
+  global level_core_margin level_macro_halo level_notch_width level_notch_height
+  global level_south_band level_dispatch_band level_merge_width level_channel site_name
+  global level_notch
+
+  set lane_master [[ord::get_db] findMaster rxe_lane]
+  set store_master [[ord::get_db] findMaster rxe_context_store]
+  set lane_width [dbu_to_um [$lane_master getWidth]]
+  set lane_height [dbu_to_um [$lane_master getHeight]]
+  set store_width [dbu_to_um [$store_master getWidth]]
+  set store_height [dbu_to_um [$store_master getHeight]]
+  set site_width 0.054
+  set row_height 0.27
+
+  # OUTLINE
+  # The top row must fit west of the notch, the bottom row in the full width.
+  set top_row [expr {2 * $lane_width + $level_merge_width}]
+  set bottom_row [expr {2 * $lane_width + $store_width + 2 * $level_channel}]
+  set core_width [expr {max($bottom_row, $top_row / (1 - $level_notch_width))}]
+  set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+  set bottom_height [expr {max($lane_height, $store_height)}]
+  set core_height [expr {$level_south_band + $bottom_height + $level_dispatch_band + $lane_height}]
+  set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+  set margin $level_core_margin
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+  # NOTCH
+  # The notch holds no rows, cells, wires or grid, so its rows are cut back and every layer is blocked.
+  set level_notch [notch_box $level_notch_width $level_notch_height]
+  lassign $level_notch notch_x notch_y
+  cut_rows_at $notch_x $notch_y
+  create_blockage -region $level_notch
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      odb::dbObstruction_create [block] $layer [um $notch_x] [um $notch_y] [um $die_width] [um $die_height]
+    }
+  }
+  puts [format "cluster core %.2f x %.2f um, notch %.2f x %.2f um" $core_width $core_height \
+    [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}]]
+
+  # PARTITIONS
+  set core [[block] getCoreArea]
+  set core_lx [dbu_to_um [$core xMin]]
+  set core_ly [dbu_to_um [$core yMin]]
+  set core_uy [dbu_to_um [$core yMax]]
+  set top_y [expr {$core_uy - $lane_height}]
+  set bottom_y [expr {$core_ly + $level_south_band}]
+  # Lane 1 mirrored about y, so its match port meets the merge channel.
+  place_fixed [lane_instance 0] $core_lx $top_y R0
+  place_fixed [lane_instance 1] [expr {$core_lx + $lane_width + $level_merge_width}] $top_y MY
+
+  # Bottom row turned so the lanes' pins face the band, lane 3 also about y
+  # so that its context port faces the store.
+  set lane_y [expr {$bottom_y + $bottom_height - $lane_height}]
+  set store_x [expr {$core_lx + $lane_width + $level_channel}]
+  place_fixed [lane_instance 2] $core_lx $lane_y MX
+  place_fixed [lindex [insts_of_master rxe_context_store] 0] $store_x [expr {$bottom_y + $bottom_height - $store_height}] R0
+  place_fixed [lane_instance 3] [expr {$store_x + $store_width + $level_channel}] $lane_y R180
+  foreach inst [macro_insts] {
+    $inst setPlacementStatus LOCKED
+    set box [$inst getBBox]
+    if {[dbu_to_um [$box xMax]] > $notch_x && [dbu_to_um [$box yMax]] > $notch_y} {
+      error "[$inst getName] reaches into the notch"
+    }
+  }
+}
+
+# The notch in the northeast corner of the die, snapped to sites and rows.
+# The outline is sized so that the top row fits west of it.
+proc notch_box {width_share height_share} {
+  set die [[::ord::get_db_block] getDieArea]
+  set width [::ord::dbu_to_microns [$die dx]]
+  set height [::ord::dbu_to_microns [$die dy]]
+  set x [expr {round((1 - $width_share) * $width / 0.054) * 0.054}]
+  set y [expr {round((1 - $height_share) * $height / 0.27) * 0.27}]
+  return [list $x $y $width $height]
+}
+
+# A database that is read before this file gets its notch here as well.
+if {[info commands ::ord::get_db_block] ne {} && [::ord::get_db_block] ne "NULL"} {
+  set level_notch [notch_box $level_notch_width $level_notch_height]
+}
+
+# Rows that reach into the notch end at its west edge. So does the row just
+# below it, whose rail would otherwise run along the notch's blocked edge.
+proc cut_rows_at {notch_x notch_y} {
+  set x_limit [um $notch_x]
+  set y_limit [um $notch_y]
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] < $y_limit || [$box xMax] <= $x_limit} {
+      continue
+    }
+    set site [$row getSite]
+    set name [$row getName]
+    lassign [$row getOrigin] x y
+    set orientation [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [expr {($x_limit - $x) / $spacing}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+      odb::dbRow_create [block] $name $site $x $y $orientation HORIZONTAL $sites $spacing
+    }
+  }
+}
+
+# Ingress on the west edge, the match link on the north edge west of the
+# notch, and the rest on the south edge
+proc level_pins {} {
+  global level_notch
+  set ingress {}
+  set match {}
+  set south {}
+  foreach name [signal_port_names] {
+    if {[string match in_* $name]} {
+      lappend ingress $name
+    } elseif {[string match match_* $name]} {
+      lappend match $name
+    } else {
+      lappend south $name
+    }
+  }
+  set notch_x [lindex $level_notch 0]
+  set_io_pin_constraint -region left:* -pin_names $ingress
+  set_io_pin_constraint -region top:0-[expr {$notch_x - 2}] -pin_names $match
+  set_io_pin_constraint -region bottom:* -pin_names $south
+  place_pins -ver_layers {M5 M3} -hor_layers {M4 M6} -min_distance 2 -min_distance_in_tracks \
+    -corner_avoidance 2
+}

@@ -1,0 +1,89 @@
+# SYNTHESIS
+set level_planned_cells 20000
+set level_partitions {}
+set level_synth_period_ps 1250
+
+# FLOORPLAN
+set level_utilization 0.52
+set level_core_margin 1.08
+set level_macro_halo 1.0
+set level_min_tap_row 14.0  ;# rows beside a macro below this height get no taps
+set level_signal_layers {M2 M6}
+set level_pin_layers {M5 M3}
+set level_supply_pin_layer M6
+
+# Hold buffers in front of the SRAM pins, and the density that the placer may use there
+set level_hold_buffers_per_pin 5
+set level_channel_density 0.30
+
+# PLACEMENT
+set level_place_density 0.62
+set level_scan_chains 2
+
+# The four banks stand two on each side of a central column for the step
+# unit and the class table, their pins facing the column. The stacks sit on
+# the north edge, so the ports and their registers have full rows along the
+# south edge.
+proc level_floorplan {} {
+  global level_utilization level_core_margin level_macro_halo level_min_tap_row
+  global level_hold_buffers_per_pin level_channel_density site_name
+
+  set srams [insts_of_master fakeram_256x64]
+  if {[llength $srams] != 4} {
+    error "expected four SRAMs, found [llength $srams]"
+  }
+  set sram_master [[lindex $srams 0] getMaster]
+  set sram_width [dbu_to_um [$sram_master getWidth]]
+  set sram_height [dbu_to_um [$sram_master getHeight]]
+  set site_width 0.054
+  set row_height 0.27
+
+  # CORE SIZE
+  # Cells are counted with their scan flops, so the utilization holds at global placement.
+  set area [expr {[scan_cell_area] + [macro_area]}]
+  set core_area [expr {$area / $level_utilization}]
+  set stack_height [expr {2 * $sram_height + $row_height * 2}]
+  set core_height [expr {max(sqrt($core_area), $stack_height + $level_min_tap_row + $level_macro_halo)}]
+  set core_height [snap [expr {ceil($core_height / $row_height) * $row_height}] $row_height]
+  set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+  set margin $level_core_margin
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
+  source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+  puts [format "lane core %.2f x %.2f um for %.0f um2 of cells and SRAMs" $core_width $core_height $area]
+
+  # SRAM STACKS
+  # Left column mirrored about its y axis so the pins of both columns face the middle.
+  set core [[block] getCoreArea]
+  set core_lx [dbu_to_um [$core xMin]]
+  set core_ux [dbu_to_um [$core xMax]]
+  set core_uy [dbu_to_um [$core yMax]]
+  set upper_y [expr {$core_uy - $sram_height}]
+  set lower_y [expr {$upper_y - $sram_height - 2 * $row_height}]
+  set right_x [expr {$core_ux - $sram_width}]
+  lassign $srams bank0 bank1 bank2 bank3
+  place_fixed $bank0 $core_lx $upper_y MY
+  place_fixed $bank1 $core_lx $lower_y MY
+  place_fixed $bank2 $right_x $upper_y R0
+  place_fixed $bank3 $right_x $lower_y R0
+
+  # PIN CHANNELS
+  set channel_width [hold_channel_width $sram_master $level_hold_buffers_per_pin $level_channel_density]
+  foreach sram $srams {
+    pin_channel $sram $channel_width $level_macro_halo $level_channel_density
+  }
+  puts [format "pin channels %.2f um wide" $channel_width]
+}
+
+# All signal pins on the south edge. From west to east: dispatcher, table and
+# test ports, then the context port, then the match port at the east end. At
+# the top, lane 1 is mirrored about y so that its match port meets the merge
+# channel, and lane 3 is turned so that its context port faces the store.
+proc level_pins {} {
+  global level_pin_layers
+  lassign [pin_groups {ctx_* hit_*}] context match rest
+  place_pin_groups bottom [list $rest $context $match] $level_pin_layers
+}

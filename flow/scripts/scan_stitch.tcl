@@ -1,0 +1,243 @@
+# ORDER
+# Each chain takes a vertical slab of flops and walks it along one column and
+# back along the next. With an even number of columns it starts and ends on
+# the edge that holds the scan ports.
+proc flop_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc serpentine {flops column_width from_north} {
+  if {[llength $flops] == 0} {
+    return {}
+  }
+  set keyed {}
+  foreach inst $flops {
+    lassign [flop_center $inst] x y
+    lappend keyed [list $x $y $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set left [lindex $keyed 0 0]
+  set width [expr {max(1, [lindex $keyed end 0] - $left + 1)}]
+  set columns [expr {2 * max(1, round(double($width) / (2 * $column_width)))}]
+  set ordered {}
+  foreach entry $keyed {
+    lassign $entry x y inst
+    set column [expr {min($columns - 1, int(double($x - $left) * $columns / $width))}]
+    set upward [expr {($column % 2 == 0) != $from_north}]
+    lappend ordered [list $column [expr {$upward ? $y : -$y}] $inst]
+  }
+  set result {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] {
+    lappend result [lindex $entry 2]
+  }
+  return $result
+}
+
+proc chain_order {flops chains column_width} {
+  set port [[[block] findBTerm "scan_in\[0\]"] getBBox]
+  set die [[block] getDieArea]
+  set from_north [expr {[$port yMin] > ([$die yMin] + [$die yMax]) / 2}]
+  set by_x {}
+  foreach inst $flops {
+    lappend by_x [list [lindex [flop_center $inst] 0] $inst]
+  }
+  set slabs {}
+  foreach part [split_even [lsort -integer -index 0 $by_x] $chains] {
+    set members {}
+    foreach entry $part {
+      lappend members [lindex $entry 1]
+    }
+    lappend slabs [serpentine $members $column_width $from_north]
+  }
+  return $slabs
+}
+
+# The top's own flops lie in bands around the partitions, so each chain
+# walks from its partition's scan output to the nearest flop left, and so on.
+proc nearest_order {flops x y} {
+  set left {}
+  foreach inst $flops {
+    lappend left [list {*}[flop_center $inst] $inst]
+  }
+  set ordered {}
+  while {[llength $left] > 0} {
+    set best 0
+    set best_distance inf
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] x y inst
+    lappend ordered $inst
+    set left [lreplace $left $best $best]
+  }
+  return $ordered
+}
+
+# Splits an ordered list into parts whose lengths differ by one at most.
+proc split_even {items parts} {
+  set result {}
+  set count [llength $items]
+  set start 0
+  for {set part 0} {$part < $parts} {incr part} {
+    set end [expr {($part + 1) * $count / $parts}]
+    lappend result [lrange $items $start [expr {$end - 1}]]
+    set start $end
+  }
+  return $result
+}
+
+proc output_net {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set inst [$iterm getInst]
+    set net [odb::dbNet_create [block] "scan_[$inst getName]_[[$iterm getMTerm] getName]"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc port_net {name} {
+  set bterm [[block] findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [block] $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# An output port that the RTL ties low is moved from the tie net to the
+# chain's last net, and a tie cell left without a load goes with it.
+proc drive_port {name net} {
+  set bterm [[block] findBTerm $name]
+  set old [$bterm getNet]
+  if {$old eq $net} {
+    return
+  }
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    set left [$old getITerms]
+    if {[llength [$old getBTerms]] == 0 && [llength $left] == 1} {
+      set inst [[lindex $left 0] getInst]
+      if {[string match TIE* [[$inst getMaster] getName]]} {
+        odb::dbInst_destroy $inst
+        set left {}
+      }
+    }
+    if {[llength $left] == 0 && [llength [$old getBTerms]] == 0} {
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+# Threads one chain from a source net through the flops, and returns the last
+# flop's QN net. SDFH has only QN, so each flop shifts the inverse of its
+# predecessor.
+proc stitch {source flops} {
+  set previous $source
+  foreach inst $flops {
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      $scan_input disconnect
+    }
+    $scan_input connect $previous
+    set previous [output_net [$inst findITerm QN]]
+  }
+  return $previous
+}
+
+set scan_column_width 10.0
+set scan_flops [insts_of_master SDFH*]
+set chain_report {}
+
+if {[llength $level_partitions] == 0} {
+  # PARTITION CHAINS
+  set chains [chain_order $scan_flops $level_scan_chains [um $scan_column_width]]
+  for {set chain 0} {$chain < $level_scan_chains} {incr chain} {
+    set flops [lindex $chains $chain]
+    set last [stitch [port_net "scan_in\[$chain\]"] $flops]
+    drive_port "scan_out\[$chain\]" $last
+    lappend chain_report [list $chain [llength $flops] 0 [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+  }
+} else {
+  # TOP CHAINS
+  # Each partition chain runs from the top's scan input to its scan output.
+  # The top's own flops are appended to the chains that leave the last partition.
+  set top_chain 0
+  set own_chains {}
+  foreach {partition instances} [level_scan_partitions] {
+    set partition_lengths [partition_chain_lengths $partition]
+    foreach inst $instances {
+      for {set chain 0} {$chain < [llength $partition_lengths]} {incr chain} {
+        set length [lindex $partition_lengths $chain]
+        set scan_input [$inst findITerm "scan_in\[$chain\]"]
+        set scan_output [$inst findITerm "scan_out\[$chain\]"]
+        if {[$scan_input getNet] ne "NULL"} {
+          $scan_input disconnect
+        }
+        $scan_input connect [port_net "scan_in\[$top_chain\]"]
+        set last [output_net $scan_output]
+        if {$top_chain in $level_own_chains} {
+          lappend own_chains $top_chain $last $length [$inst getName]
+        } else {
+          drive_port "scan_out\[$top_chain\]" $last
+          lappend chain_report [list $top_chain $length 0 [$inst getName]/scan_in\[$chain\] [$inst getName]/scan_out\[$chain\]]
+        }
+        incr top_chain
+      }
+    }
+  }
+  # West and east halves of the own flops, one for each chain that leaves the store
+  set by_x {}
+  foreach inst $scan_flops {
+    lappend by_x [list [lindex [flop_center $inst] 0] $inst]
+  }
+  set halves [split_even [lsort -integer -index 0 $by_x] [expr {[llength $own_chains] / 4}]]
+  foreach {chain source length inst_name} $own_chains half $halves {
+    set members {}
+    foreach entry $half {
+      lappend members [lindex $entry 1]
+    }
+    set scan_output [[[block] findInst $inst_name] findITerm "scan_out\[[expr {$chain % 2}]\]"]
+    set box [$scan_output getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set flops [nearest_order $members $x $y]
+    set last [stitch $source $flops]
+    drive_port "scan_out\[$chain\]" $last
+    lappend chain_report [list $chain [expr {$length + [llength $flops]}] [llength $flops] \
+      $inst_name/scan_in\[[expr {$chain % 2}]\] [[lindex $flops end] getName]]
+  }
+}
+
+# REPORT
+set lengths {}
+set report [open $reports_dir/scan_chains.txt w]
+puts $report [format "%-6s %-7s %-5s %-40s %s" chain length own first last]
+foreach entry [lsort -index 0 -integer $chain_report] {
+  lassign $entry chain length own first last
+  lappend lengths $length
+  puts $report [format "%-6d %-7d %-5d %-40s %s" $chain $length $own $first $last]
+}
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+puts $report [format "balance: shortest %d, longest %d (%.1f%%)" $shortest $longest \
+  [expr {100.0 * ($longest - $shortest) / $longest}]]
+close $report
+puts [exec cat $reports_dir/scan_chains.txt]
+
+# The top's chains follow from the partitions' and are reported only.
+if {[llength $level_partitions] == 0 && $longest > 1.1 * $shortest} {
+  error "scan chains differ by more than 10%"
+}

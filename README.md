@@ -1,0 +1,77 @@
+# Imaizumi-RXE cluster
+
+The RXE cluster scans network payload for bounded-repetition regular expressions at 25.6 Gb/s. It runs a 64-state DFA over 16 byte classes whose transition records carry counter guards, so a rule such as `x{n,m}` costs one 11-bit counter instead of thousands of states. Four lanes scan one byte a cycle each at 800 MHz, each lane interleaving two flows, and a shared context store parks the state of 2,048 flows between segments. It is built in ASAP7 as three hardened levels: `rxe_lane` (placed four times), `rxe_context_store` and the top `rxe_cluster`, with 24 SRAM macros in all.
+
+The design is **not signed off**. It has been placed at every level; clock trees, routing, GDS and the full sign-off run are still to come (see Open items).
+
+![Placed top level, run P4](runs/img/rxe_cluster_place.png)
+
+## Targets and results
+
+Timing figures are setup at SS with ideal clocks and placement parasitics, and rest on the typical-only SRAM model, so they are estimates. Runs are described in [runs/index.rst](runs/index.rst); all figures below come from commit of this landing.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| scan rate, sustained workload | at least 25.6 Gb/s | 25.600 Gb/s (4.000 bytes a cycle over 4,006 cycles) | B1 |
+| core clock, placed | 800 MHz, within 5% (WNS no worse than -62 ps) | lane +186 ps, store +62 ps, top +42 ps worst slack, TNS 0 | P1, P2, P4 |
+| control and scan clocks | 400 MHz divided, 100 MHz shift | constrained in `flow/sdc`; shift mode not yet timed on a layout | |
+| uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC | |
+| port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | |
+| max transition | 100 ps (75 ps on data nets for B0) | not measured yet (no clock tree) | |
+| hold buffers | at most 8% of cell area (10% for B0) | not measured yet | |
+| SLVT cells | at most 25% | lane 2.9%, store 4.5%, top 4.0% of placed cells | P1, P2, P4 |
+| starting utilization | lane 52%, store 50% | lane 53.1%, store 51.8% | P1, P2 |
+| plain channels at the top | at most 12 um | not measured yet | |
+| routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
+| static IR drop | at most 3% per rail (1.5% per level) | not run yet | |
+| planned cells | lane 20,000, store 19,000, top 13,000 | 14,877, 13,516, 18,129 at first synthesis | P1, P2, P4 |
+
+## Open items
+
+- Clock tree, routing, antenna repair, fill, GDS and views at every level, and a whole `signoff run` in both modes.
+- The top's global-route estimate still overflows by 22k in the dispatcher band and at the partitions' pin edges.
+- The store's SRAM read to response register has about 60 ps at placement, before the clock tree.
+- One flow sending back to back scans at 0.46 byte a cycle, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
+- The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
+- Mutant analysis, gate-level simulation, the scan-shift simulation, the four-state reset simulation, flat timing and the scripts for the targets that the sign-off command does not measure are not run yet.
+
+Every item that the sign-off command finds and that is not met stands in `signoff/pending` with its figure.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog of the three levels, one module per file |
+| `tb/`, `model/` | the self-checking testbench and its transaction-level reference model |
+| `model/murphi/` | two Murphi models of the context-ownership protocol (`make model`) |
+| `flow/` | our Yosys and OpenROAD flow: `scripts/` one Tcl script per stage, `levels/` each level's floorplan, `sdc/` constraints by level and mode, `checks/` the floorplan and scan target check |
+| `designs/`, `design.json` | design descriptions of the partitions and the top |
+| `signoff/` | sign-off configurations, the locked limits and the pending list |
+| `doc/` | the specification, the interface, the design review and the protocol models |
+| `runs/` | the table of runs, their records and pictures |
+
+## Tools
+
+The flow needs Yosys (with `read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). Sign-off is the installed command `signoff`; only its SIGNOFF PASS counts as signed off. `make model` needs `rumur`, from the Debian package of that name.
+
+## Build and test
+
+The test command, which CI runs through `.ci/run`:
+
+```
+make ci
+```
+
+It runs `signoff run --only lock,design,bench` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
+
+Other targets:
+
+| command | result |
+|---|---|
+| `make rxe_lane-place` (or `-synth`, `-floorplan`, `-pdn`, `-abstract`) | one level through one stage, in `build/LEVEL/` |
+| `make all` | the top through placement, with both partitions and their views |
+| `make targets-LEVEL` | the floorplan and scan target check of a placed level |
+| `make pictures` | the placement pictures in `runs/img/` |
+| `make model` | the Murphi models, outside CI |
+
+Each stage saves a database and is redone only when the content of its inputs changes. `THREADS` (default 4) is part of a stage's inputs, so runs repeat exactly at a fixed thread count. `build/` may be a link to a folder on a scratch disk.
