@@ -123,17 +123,19 @@ FORCE:
 # CONTINUOUS INTEGRATION
 # The bench on every level, the lane through global placement, the
 # floorplan and scan targets, and the early sign-off of every level.
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,mutants
 CI_DIR := $(BUILD)/ci
 
 ci: ci-function ci-place ci-targets ci-early
 	@echo "ci: all checks passed"
 
+# The three levels' function checks run side by side, each on THREADS cores.
 ci-function:
+	@$(MAKE) -j 3 $(foreach level,$(LEVELS),function-$(level))
+
+function-%:
 	@mkdir -p $(CI_DIR)
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(CI_DIR)/function-$$level || exit 1; \
-	done
+	signoff run signoff/$*.toml --only $(SIGNOFF_CHECKS) -j $(THREADS) --out $(CI_DIR)/function-$*
 
 # Targets on the placed lane; each planted fault must make the check fail.
 TARGET_FAULTS := orientation pin_side chain layer keepout
