@@ -8,7 +8,7 @@ SDC_DIR ?= flow/sdc
 
 LEVELS := rxe_lane rxe_context_store rxe_cluster
 PARTITIONS := rxe_lane rxe_context_store
-STAGES := synth floorplan pdn place
+STAGES := synth floorplan pdn place cts route finish
 
 FLOW := flow
 SCRIPTS := $(FLOW)/scripts
@@ -47,6 +47,16 @@ partition_chains = $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITI
 
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1))
 
+# After placement the top reads the partitions' routed views and streams their layouts.
+corner_scripts = $(SCRIPTS)/corners.tcl
+routed_views = $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).done))
+routed_gds = $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/6_final.gds))
+LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+  $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef))
+layout_gds = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(call routed_gds,$(1))
+
 define level_rules
 
 # SIGNATURES
@@ -65,6 +75,24 @@ $(BUILD)/$(1)/sig/pdn.sig: FORCE
 $(BUILD)/$(1)/sig/place.sig: FORCE
 	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/image.tcl \
 	  $(call odb_scripts,$(1)) $(call sdc_file,$(1)) $(call partition_chains,$(1))
+
+$(BUILD)/$(1)/sig/cts.sig: FORCE $(call routed_views,$(1))
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/cts.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
+	  $(call routed_views,$(1))
+
+$(BUILD)/$(1)/sig/route.sig: FORCE $(call routed_views,$(1))
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/route.tcl $(SCRIPTS)/route_image.tcl $(corner_scripts) $(call odb_scripts,$(1)) \
+	  $(call sdc_file,$(1)) $(call routed_views,$(1))
+
+$(BUILD)/$(1)/sig/finish.sig: FORCE $(call routed_views,$(1))
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/finish.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
+	  $(call routed_views,$(1))
+
+$(BUILD)/$(1)/sig/gds.sig: FORCE $(call routed_gds,$(1))
+	@$(STAMP) $$@ $(SCRIPTS)/stream.sh $(LAYOUT_TECH) $(call routed_gds,$(1))
+
+$(BUILD)/$(1)/sig/views.sig: FORCE
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/views.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
 
 $(BUILD)/$(1)/sig/abstract.sig: FORCE
 	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/abstract.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
@@ -94,6 +122,33 @@ $(BUILD)/$(1)/abstract/$(1).done: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/sig/ab
 
 $(BUILD)/$(1)/abstract/$(1).lef $(BUILD)/$(1)/abstract/$(1)_SS.lib: $(BUILD)/$(1)/abstract/$(1).done
 	@:
+
+$(BUILD)/$(1)/5_1_cts.odb: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/sig/cts.sig
+	@$(RUN) $(BUILD)/$(1)/logs/5_1_cts.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/cts.tcl
+
+$(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_cts.odb $(BUILD)/$(1)/sig/route.sig
+	@$(RUN) $(BUILD)/$(1)/logs/5_2_route.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/route.tcl
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/sig/finish.sig
+	@$(RUN) $(BUILD)/$(1)/logs/6_finish.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/finish.tcl
+
+$(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
+	@:
+
+$(BUILD)/$(1)/6_final.gds: $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/sig/gds.sig
+	@$(RUN) $(BUILD)/$(1)/logs/6_gds.log env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) LAYOUT_TECH=$(LAYOUT_TECH) \
+	  CELL_LEFS="$(call layout_lefs,$(1))" CELL_GDS="$(call layout_gds,$(1))" $(SCRIPTS)/stream.sh
+
+$(BUILD)/$(1)/views/$(1).done: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/sig/views.sig
+	@$(RUN) $(BUILD)/$(1)/logs/6_views_SS.log env $(call stage_env,$(1)) CORNER=SS openroad -no_init -no_splash -exit $(SCRIPTS)/views.tcl
+	@$(RUN) $(BUILD)/$(1)/logs/6_views_TT.log env $(call stage_env,$(1)) CORNER=TT openroad -no_init -no_splash -exit $(SCRIPTS)/views.tcl
+	@$(RUN) $(BUILD)/$(1)/logs/6_views_FF.log env $(call stage_env,$(1)) CORNER=FF openroad -no_init -no_splash -exit $(SCRIPTS)/views.tcl
+	@touch $$@
+
+$(1)-cts: $(BUILD)/$(1)/5_1_cts.odb
+$(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-finish: $(BUILD)/$(1)/6_final.gds $(if $(filter $(1),$(PARTITIONS)),$(BUILD)/$(1)/views/$(1).done)
+.PHONY: $(1)-cts $(1)-route $(1)-finish
 
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
@@ -126,7 +181,13 @@ FORCE:
 SIGNOFF_CHECKS ?= lock,design,bench,mutants
 CI_DIR := $(BUILD)/ci
 
-ci: ci-function ci-place ci-targets ci-early
+# Each step is a make of its own, so that it reads the file lists that the
+# syntheses before it have written.
+ci:
+	@$(MAKE) ci-function
+	@$(MAKE) ci-place
+	@$(MAKE) ci-targets
+	@$(MAKE) ci-early
 	@echo "ci: all checks passed"
 
 # The three levels' function checks run side by side, each on THREADS cores.
@@ -181,3 +242,12 @@ pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
 model:
 	bash model/murphi/run
 .PHONY: model
+
+# Four-state reset simulation of the RTL in Icarus
+reset-xsim:
+	bash tests/reset_xsim/run
+.PHONY: reset-xsim
+
+# Scan shift through every chain of a level's netlist (scan-shift-rxe_lane)
+scan-shift-%:
+	bash tests/scan_shift/run $*
