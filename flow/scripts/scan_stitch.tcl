@@ -116,8 +116,10 @@ proc port_net {name} {
   return $net
 }
 
-# An output port that the RTL ties low is moved from the tie net to the
-# chain's last net, and a tie cell left without a load goes with it.
+# An output port that the RTL ties low is moved from its tie net to the
+# chain's last net. The old net keeps the port's name, which a written
+# netlist would merge with the port, so it is renamed where it still has
+# loads, and otherwise removed with the ties and buffers that drove it.
 proc drive_port {name net} {
   set bterm [[block] findBTerm $name]
   set old [$bterm getNet]
@@ -126,19 +128,54 @@ proc drive_port {name net} {
   }
   if {$old ne "NULL"} {
     $bterm disconnect
-    set left [$old getITerms]
-    if {[llength [$old getBTerms]] == 0 && [llength $left] == 1} {
-      set inst [[lindex $left 0] getInst]
-      if {[string match TIE* [[$inst getMaster] getName]]} {
-        odb::dbInst_destroy $inst
-        set left {}
-      }
-    }
-    if {[llength $left] == 0 && [llength [$old getBTerms]] == 0} {
-      odb::dbNet_destroy $old
-    }
   }
   $bterm connect $net
+  if {$old eq "NULL"} {
+    return
+  }
+  if {[llength [net_loads $old]] > 0} {
+    $old rename "[$old getName]_stitched"
+    return
+  }
+  remove_dead_drivers $old
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [concat $loads [$net getBTerms]]
+}
+
+proc remove_dead_drivers {net} {
+  while {$net ne "NULL" && [llength [net_loads $net]] == 0} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {}} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match TIE* $master] && ![string match BUF* $master]} {
+      return
+    }
+    set input "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
 }
 
 # Threads one chain from a source net through the flops, and returns the last
