@@ -49,6 +49,7 @@
       "model/rxe_model_pkg.sv",
       "tb/rxe_tb_pkg.sv",
       "tb/rxe_tb_if.sv",
+      "tb/rxe_store_cases_pkg.sv",
       "tb/rxe_bench_pkg.sv",
       "tb/rxe_tb.sv"
     ],

@@ -56,7 +56,7 @@ exists only as a plan. Runs are named as in the run records.
      - The enable is held only in a joint reset and toggles otherwise, so
        ctl_clk and ctl_phase keep their phase through either reset alone.
      - Bench runs ``core_reset`` and ``control_reset`` pass, run B1. The
-       four-state reset simulation is not run yet.
+       four-state reset simulation passes, run V1.
    * - R5
      - A core reset in mid-segment took the tail of the old segment as a new
        one, with offsets 0 to 15 instead of 16 to 31.
@@ -118,8 +118,8 @@ exists only as a plan. Runs are named as in the run records.
      - Every stage of rxe_sync_cell stays off the chains, and the registered
        reset flops after it are on them.
      - The target check in CI traces every chain of the placed lane and
-       finds no synchronizer stage on it. The scan-shift simulation is not
-       run yet.
+       finds no synchronizer stage on it. The scan-shift simulation passes
+       every chain of every level, run V1.
    * - R13
      - State, four counters and the error flag are 51 bits, not 57.
      - minor
@@ -151,7 +151,7 @@ exists only as a plan. Runs are named as in the run records.
        starts, and the AXI4-Lite outputs are held low from the core side
        until then.
      - Bench run ``joint_reset`` passes, run B1. The four-state reset
-       simulation is not run yet.
+       simulation, released in both orders, passes, run V1.
    * - C3
      - RUN is cleared while a segment of flow F waits for F's save. For a few
        cycles every lane is idle, and a transition-memory write is accepted

@@ -69,3 +69,13 @@ placement. The records below the table give the cause and fix of each.
      -
      -
      - :doc:`b1_bench`
+   * - V1
+     - every level
+     - own checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`v1_own_checks`

@@ -2,6 +2,7 @@ package rxe_bench_pkg;
 
   import rxe_model_pkg::*;
   import rxe_tb_pkg::*;
+  import rxe_store_cases_pkg::*;
 
 class rxe_bench;
 
@@ -591,6 +592,13 @@ class rxe_bench;
   // INGRESS DRIVER
   function void commit(rxe_segment segment);
     logic [47:0] words [$];
+    int k;
+    k = rxe_scoreboard::key(segment.flow, segment.label);
+    segment_lane.delete(k);
+    segment_offset.delete(k);
+    segment_match_cycle.delete(k);
+    if (keep_starts)
+      segment_start[k] = segment.new_flow ? context_t'('0) : model.restore(segment.flow);
     model.segment(segment.flow, segment.label, segment.new_flow, segment.bytes, words);
     sb.add(segment.flow, segment.label, words);
     foreach (words[i])
@@ -707,6 +715,24 @@ class rxe_bench;
   endtask
 
   // MATCH MONITOR
+  // Every match of a segment names the lane that scanned it, so all of them name one lane.
+  logic [1:0]  segment_lane [int];
+  int          segment_offset [int];
+  int          segment_match_cycle [int];
+  bit          keep_starts = 1'b0;
+  context_t    segment_start [int];
+
+  function void track_lane(logic [47:0] word);
+    int k;
+    k = int'(word[31:9]);
+    if (segment_lane.exists(k) && segment_lane[k] != word[3:2])
+      fail($sformatf("match %h from lane %0d, earlier matches of its segment from lane %0d", word, word[3:2],
+                     segment_lane[k]));
+    segment_lane[k] = word[3:2];
+    segment_offset[k] = int'(word[8:4]);
+    segment_match_cycle[k] = cycle;
+  endfunction
+
   logic [47:0] offered_data;
   bit          offered_pending = 1'b0;
   int          matches_seen = 0;
@@ -733,6 +759,8 @@ class rxe_bench;
           message = sb.check(vif.match_data);
           if (message != "")
             fail(message);
+          else
+            track_lane(vif.match_data);
         end
       end
     end
@@ -1329,6 +1357,10 @@ class rxe_bench;
     note($sformatf("%0d matches carried the context error flag", flagged_matches));
     if (flagged_matches == 0)
       fail("bench: the double-error flow produced no flagged match");
+    begin
+      rxe_store_cases #(rxe_bench) cases = new(this);
+      cases.lane_errors();
+    end
   endtask
 
   // TEST: SHORT SEGMENTS UNDER BANK CONTENTION
@@ -1343,6 +1375,10 @@ class rxe_bench;
       tx_queue.push_back(make_segment(flows[rng.range(0, flows.size() - 1)], rng.chance(4), (i % 2 == 0) ? 1 : 8));
     end
     drain(20000);
+    begin
+      rxe_store_cases #(rxe_bench) cases = new(this);
+      cases.bank_contention(64);
+    end
   endtask
 
   // TEST: RULE CASES
@@ -1506,6 +1542,8 @@ class rxe_bench;
       tx_queue.push_back(rest);
       drain(5000);
     end
+
+    lane_checks();
   endtask
 
   // TEST: CONFIGURATION ACCESSES
@@ -1734,6 +1772,345 @@ class rxe_bench;
     drain(30000);
     axi_response_delay = 0;
     reg_expect(REG_STATUS, 32'h3, 32'hf);
+  endtask
+
+  // LANE TABLES, LANE CHOICE AND CONTEXTS
+  function logic [7:0] rule_byte();
+    int roll;
+    roll = rng.range(0, 99);
+    if (roll < 20)
+      return "n";
+    if (roll < 60)
+      return "x";
+    if (roll < 70)
+      return "y";
+    if (roll < 80)
+      return "z";
+    if (roll < 96)
+      return RULE_BYTES[rng.range(1, 4)];
+    return "m";
+  endfunction
+
+  // a segment of rule bytes that ends with the marker, so its last match shows when it was scanned
+  function rxe_segment marked_segment(int flow, logic new_flow, int length);
+    logic [7:0] text [$];
+    for (int i = 1; i < length; i++)
+      text.push_back(rule_byte());
+    text.push_back("m");
+    return text_segment(flow, new_flow, text);
+  endfunction
+
+  // Every class of every lane is read back. Bytes outside the rules get classes of their own in each
+  // lane, and the last bytes written in each lane are the top group.
+  task load_lane_tables();
+    bit seen [STATES];
+    logic [1:0] response;
+    logic [31:0] low;
+    logic [63:0] data;
+    int check_lane;
+    model.reachable(seen);
+    for (int lane = 0; lane < 4; lane++)
+      for (int b = 0; b < 256; b++)
+        table_write(TARGET_CLASS, lane, b, 64'(lane_class(model, lane, b)));
+    for (int s = 0; s < STATES; s++)
+      if (seen[s])
+        for (int lane = 0; lane < 4; lane++)
+          for (int c = 0; c < CLASSES; c++)
+            table_write(TARGET_RECORD, lane, {c[1:0], s[5:0], c[3:2]}, model.records[s][c]);
+
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int b = 0; b < 256; b++) begin
+        access(TARGET_CLASS, lane, b, COMMAND_READ, '0, response);
+        if (response !== OKAY)
+          fail($sformatf("class read of byte %h in lane %0d answered %0d", 8'(b), lane, response));
+        reg_read(REG_ACCESS_DATA_LO, low);
+        if (low !== 32'(lane_class(model, lane, b)))
+          fail($sformatf("class of byte %h in lane %0d reads %h, expected %h", 8'(b), lane, low[3:0],
+                         lane_class(model, lane, b)));
+      end
+      reg_expect(REG_ACCESS_DATA_HI, 32'h0, 32'hffffffff);
+    end
+    check_lane = rng.range(0, 3);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int s = 0; s < STATES; s++) begin
+        if (!seen[s])
+          continue;
+        for (int c = 0; c < CLASSES; c++) begin
+          if (lane != check_lane && rng.range(0, 7) != 0)
+            continue;
+          table_read(TARGET_RECORD, lane, {c[1:0], s[5:0], c[3:2]}, data);
+          if (data !== model.records[s][c])
+            fail($sformatf("record of state %0d class %0d in lane %0d reads %h, expected %h", s, c, lane, data,
+                           model.records[s][c]));
+        end
+      end
+    end
+    note("lane tables loaded and read back");
+  endtask
+
+  // Rule texts of 32 flows, sent in turn so that every segment restores its context. Each lane
+  // must restore an odd counter 3 that decides a match.
+  task counters_across_restores();
+    int flows [$];
+    rxe_segment pieces [32][$];
+    int spaced [int];
+    int last_push [32];
+    int pushed;
+    int witnesses [4];
+    int decisive;
+    distinct_flows(flows, 32);
+    foreach (flows[i]) begin
+      logic [7:0] text [$];
+      for (int unit = 0; unit < 4; unit++) begin
+        int k;
+        int count;
+        k = rng.chance(70) ? 3 : rng.range(0, 2);
+        count = LANE_RULE_COUNT[k] - ((LANE_RULE_START[k] == ACTION_SET_ONE) ? 1 : 0) + rng.range(-1, 1);
+        push_text(text, "n", rng.range(0, 3));
+        push_text(text, RULE_BYTES[1 + k], 1);
+        for (int j = 0; j < count; j++) begin
+          if (rng.chance(4))
+            push_text(text, rng.chance(50) ? "n" : "y", 1);
+          push_text(text, "x", 1);
+        end
+        push_text(text, "z", 1);
+      end
+      split(pieces[i], flows[i], text);
+      last_push[i] = -1000;
+    end
+
+    keep_starts = 1'b1;
+    pushed = 0;
+    for (int round = 0; ; round++) begin
+      bit any;
+      any = 1'b0;
+      foreach (flows[i]) begin
+        if (round < pieces[i].size()) begin
+          any = 1'b1;
+          while (tx_queue.size() >= 4)
+            @(negedge vif.core_clk);
+          if (pushed - last_push[i] > 24)
+            spaced[rxe_scoreboard::key(flows[i], pieces[i][round].label)] = i;
+          tx_queue.push_back(pieces[i][round]);
+          last_push[i] = pushed;
+          pushed++;
+        end
+      end
+      if (!any)
+        break;
+    end
+    drain(20000);
+    keep_starts = 1'b0;
+
+    // a segment is a witness for its lane when bit 0 of the restored counter 3 changes its matches
+    foreach (witnesses[l])
+      witnesses[l] = 0;
+    decisive = 0;
+    foreach (spaced[k]) begin
+      int i;
+      rxe_segment piece;
+      context_t start;
+      context_t flipped;
+      logic [47:0] with_start [$];
+      logic [47:0] with_flipped [$];
+      context_t unused;
+      i = spaced[k];
+      piece = null;
+      foreach (pieces[i][j])
+        if (pieces[i][j].label == 12'(k))
+          piece = pieces[i][j];
+      if (piece == null || !segment_start.exists(k) || !segment_lane.exists(k))
+        continue;
+      start = segment_start[k];
+      if (start.counter3[0] !== 1'b1)
+        continue;
+      flipped = start;
+      flipped.counter3[0] = 1'b0;
+      unused = model.scan(start, piece.flow, piece.label, piece.new_flow, piece.bytes, with_start);
+      unused = model.scan(flipped, piece.flow, piece.label, piece.new_flow, piece.bytes, with_flipped);
+      if (with_start != with_flipped) begin
+        witnesses[segment_lane[k]]++;
+        decisive++;
+      end
+    end
+    segment_start.delete();
+    note($sformatf("restored odd counter 3 decides matches in %0d segments: lanes %0d %0d %0d %0d", decisive,
+                   witnesses[0], witnesses[1], witnesses[2], witnesses[3]));
+    foreach (witnesses[l])
+      if (witnesses[l] == 0)
+        fail($sformatf("bench: no segment in lane %0d restored an odd counter 3 that decides a match", l));
+  endtask
+
+  // Segments of one flow sent back to back go to the lane that holds the flow. The first of each
+  // burst finds no segment of its flow in the cluster, and at most 12 segments (by the bench's
+  // count), so its lane has at least three free chunks and keeps the whole burst.
+  int flight_keys [$];
+  int last_offset [int];
+
+  function int in_flight();
+    for (int i = flight_keys.size() - 1; i >= 0; i--) begin
+      int k;
+      k = flight_keys[i];
+      if (segment_match_cycle.exists(k) && segment_offset[k] == last_offset[k] &&
+          cycle - segment_match_cycle[k] > 100)
+        flight_keys.delete(i);
+    end
+    return flight_keys.size();
+  endfunction
+
+  function bit flow_in_flight(int flow);
+    foreach (flight_keys[i])
+      if ((flight_keys[i] >> 12) == flow)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function void send_marked(rxe_segment segment);
+    int k;
+    k = rxe_scoreboard::key(segment.flow, segment.label);
+    last_offset[k] = segment.bytes.size() - 1;
+    flight_keys.push_back(k);
+    tx_queue.push_back(segment);
+  endfunction
+
+  task lane_affinity();
+    int flows [$];
+    int background [$];
+    int bursts [$][$];
+    bit started [int];
+    int moved;
+    distinct_flows(flows, 40);
+    background = flows[0:23];
+    for (int b = 0; b < 48; b++) begin
+      int burst [$];
+      int flow;
+      int size;
+      repeat (rng.range(1, 4)) begin
+        while (in_flight() >= 14 || tx_queue.size() >= 2)
+          @(negedge vif.core_clk);
+        flow = background[rng.range(0, background.size() - 1)];
+        send_marked(marked_segment(flow, !started.exists(flow), rng.range(4, 32)));
+        started[flow] = 1'b1;
+      end
+      do
+        flow = flows[rng.range(24, flows.size() - 1)];
+      while (flow_in_flight(flow));
+      while (in_flight() > 12 || tx_queue.size() > 0 || flow_in_flight(flow))
+        @(negedge vif.core_clk);
+      size = rng.range(2, 3);
+      for (int i = 0; i < size; i++) begin
+        rxe_segment segment;
+        segment = marked_segment(flow, i == 0 && !started.exists(flow), rng.chance(50) ? rng.range(1, 8)
+                                                                                          : rng.range(9, 32));
+        burst.push_back(rxe_scoreboard::key(flow, segment.label));
+        send_marked(segment);
+      end
+      started[flow] = 1'b1;
+      bursts.push_back(burst);
+    end
+    drain(20000);
+
+    moved = 0;
+    foreach (bursts[b]) begin
+      int first;
+      first = bursts[b][0];
+      foreach (bursts[b][i]) begin
+        int k;
+        k = bursts[b][i];
+        if (!segment_lane.exists(k))
+          fail($sformatf("bench: segment of flow %0d label %h gave no match", k >> 12, 12'(k)));
+        else if (segment_lane[k] != segment_lane[first])
+          fail($sformatf("flow %0d label %h scanned in lane %0d, the first segment of its burst in lane %0d",
+                         k >> 12, 12'(k), segment_lane[k], segment_lane[first]));
+      end
+      if (segment_lane.exists(first) && segment_lane[first] < 2)
+        moved++;
+    end
+    note($sformatf("%0d bursts of one flow kept their lane, %0d of them in lanes 0 and 1", bursts.size(), moved));
+
+    // A flow that fills its lane moves to the lane with the most free chunks. From an idle cluster that
+    // is the lane after its own in round-robin order. One segment of another flow ahead of each burst
+    // moves the starting lane by three, so the four bursts start in every lane.
+    begin
+      bit starts [4];
+      for (int round = 0; round < 4; round++) begin
+        int keys [$];
+        int first;
+        int flow;
+        flow = flows[24 + round];
+        send_marked(marked_segment(flows[28 + round], !started.exists(flows[28 + round]), 8));
+        started[flows[28 + round]] = 1'b1;
+        for (int i = 0; i < 8; i++) begin
+          rxe_segment segment;
+          segment = marked_segment(flow, !started.exists(flow), 32);
+          started[flow] = 1'b1;
+          keys.push_back(rxe_scoreboard::key(flow, segment.label));
+          send_marked(segment);
+        end
+        drain(20000);
+        foreach (keys[i])
+          if (!segment_lane.exists(keys[i]))
+            fail($sformatf("bench: segment of flow %0d label %h gave no match", flow, 12'(keys[i])));
+        if (!segment_lane.exists(keys[0]))
+          continue;
+        first = segment_lane[keys[0]];
+        starts[first] = 1'b1;
+        foreach (keys[i]) begin
+          int expected;
+          expected = (i < 6) ? first : (first + 1) % 4;
+          if (segment_lane.exists(keys[i]) && segment_lane[keys[i]] != expected)
+            fail($sformatf("segment %0d of a burst of flow %0d that started in lane %0d scanned in lane %0d, expected %0d",
+                           i, flow, first, segment_lane[keys[i]], expected));
+        end
+      end
+      foreach (starts[l])
+        if (!starts[l])
+          fail($sformatf("bench: no burst that fills its lane started in lane %0d", l));
+    end
+  endtask
+
+  // Saved and done together: one-byte segments of four flows of one bank, and longer ones of other
+  // flows of that bank. A slot often ends a segment while its previous save is still queued, and the
+  // lanes fill, so the next segment of that flow waits in another lane until the save is acknowledged.
+  task saved_and_done();
+    int flows [$];
+    int others [$];
+    flows = '{6, 14, 22, 30};
+    others = '{38, 46, 54, 62, 70, 78};
+    for (int i = 0; i < 600; i++) begin
+      int flow;
+      int length;
+      rxe_segment segment;
+      logic [7:0] text [$];
+      while (tx_queue.size() >= 4)
+        @(negedge vif.core_clk);
+      if (rng.chance(75)) begin
+        flow = flows[rng.range(0, 3)];
+        length = rng.chance(80) ? 1 : rng.range(2, 4);
+      end else begin
+        flow = others[rng.range(0, others.size() - 1)];
+        length = rng.range(8, 16);
+      end
+      for (int j = 0; j < length; j++)
+        text.push_back(rule_byte());
+      segment = text_segment(flow, i < 10 || rng.chance(20), text);
+      tx_queue.push_back(segment);
+    end
+    drain(20000);
+  endtask
+
+  // The tables change only while the cluster is idle with RUN clear.
+  task lane_checks();
+    string reason;
+    set_run(1'b0);
+    lane_rules(model);
+    if (!model.check_table(reason))
+      fail($sformatf("reference model refused the lane-check rules: %s", reason));
+    load_lane_tables();
+    set_run(1'b1);
+    counters_across_restores();
+    lane_affinity();
+    saved_and_done();
   endtask
 
   // MODEL SELF-CHECK

@@ -278,6 +278,59 @@ package rxe_tb_pkg;
     model.records[1][6] = make_record(0, 1, 0, 100, 100, actions(ACTION_INCREMENT, 0, 0, 0), 16'ha100);
   endfunction
 
+  // Lane-check table: rule k is "s_k x{n_k} z" on counter k from state k+1, with s_k one of a, b, c
+  // and d. Inside a rule, y matches while the count is 2 to 4, and the marker m matches in every state
+  // without changing the context. Bytes outside the rules keep class 0 here; every lane loads its own
+  // classes for them.
+  localparam int LANE_RULE_COUNT [4] = '{37, 22, 90, 45};
+  localparam logic [1:0] LANE_RULE_START [4] = '{ACTION_RESET, ACTION_SET_ONE, ACTION_RESET, ACTION_SET_ONE};
+  localparam logic [15:0] MARKER_TAG = 16'h6d00;
+  localparam logic [15:0] COUNT_TAG = 16'h7a00;     // z, plus the counter
+  localparam logic [15:0] RANGE_TAG = 16'h7900;     // y, plus the counter
+  localparam byte RULE_BYTES [9] = '{"n", "a", "b", "c", "d", "x", "y", "z", "m"};
+
+  function automatic void lane_rules(rxe_model model);
+    localparam int X = 5;
+    localparam int Y = 6;
+    localparam int Z = 7;
+    localparam int M = 8;
+    foreach (model.class_table[b])
+      model.class_table[b] = 4'd0;
+    foreach (RULE_BYTES[i])
+      model.class_table[RULE_BYTES[i]] = 4'(i);
+    foreach (model.records[s, c])
+      model.records[s][c] = make_record(s, s, 0, 0, COUNTER_MAX, 8'h00, 0);
+
+    for (int s = 0; s <= 4; s++) begin
+      model.records[s][M] = make_record(s, s, 0, 0, COUNTER_MAX, 8'h00, MARKER_TAG);
+      for (int k = 0; k < 4; k++) begin
+        logic [7:0] action;
+        action = 8'h00;
+        action[2*k +: 2] = LANE_RULE_START[k];
+        model.records[s][1 + k] = make_record(k + 1, k + 1, k, 0, COUNTER_MAX, action, 0);
+      end
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] action;
+      action = 8'h00;
+      action[2*k +: 2] = ACTION_INCREMENT;
+      model.records[k + 1][X] = make_record(k + 1, k + 1, k, 0, COUNTER_MAX, action, 0);
+      model.records[k + 1][Y] = make_record(k + 1, k + 1, k, 2, 4, 8'h00, RANGE_TAG | 16'(k));
+      model.records[k + 1][Z] = make_record(0, 0, k, LANE_RULE_COUNT[k], LANE_RULE_COUNT[k], 8'h00,
+                                            COUNT_TAG | 16'(k));
+    end
+  endfunction
+
+  // Class of a byte outside the rules in one lane: lanes differ, and so do the groups of 16 bytes
+  // at one row, so a write that reaches another lane or another group leaves a wrong class behind.
+  function automatic logic [3:0] lane_class(rxe_model model, int lane, int value);
+    foreach (RULE_BYTES[i])
+      if (RULE_BYTES[i] == value)
+        return model.class_table[value];
+    return 4'(value % 16 + 3 * (value / 16) + 5 * lane);
+  endfunction
+
   // PAYLOAD
   // Bytes are drawn by class: body classes most of the time, starts and ends rarely.
   function automatic logic [7:0] random_byte(rxe_model model, rxe_random rng, ref int members [CLASSES][$]);
