@@ -228,6 +228,17 @@ acknowledgment cycle. We propose the following for the testbench.
        ``seg_saved`` of lane 0, and its matches follow from the context that
        lane 0 left
 
+The testbench's ``rules`` run carries this case as 600 mostly one-byte
+segments of four flows of one bank, with longer segments of six other flows
+of that bank, and checks every match against the model. The exact
+coincidence cannot be produced at the ports of the built design: the lane
+holds a saving segment's last byte until the cycle after the previous save's
+acknowledgment, so ``seg_done_save`` comes at least a cycle after
+``seg_saved``. A probe outside the bench counted 582 saving ends in that case,
+none in the acknowledgment's cycle, while a segment of the flow waited in
+another lane 1,753 times. The bench therefore does not catch the scheduler
+fault on its own, and the model does.
+
 Seeded faults
 -------------
 

@@ -269,7 +269,10 @@ a save acknowledgment (``seg_saved``) and a new save (``seg_done`` with
 save and is applied first, so the slot still holds the flow of the new save.
 Applied the other way round, the flow would look inactive while its save is
 still queued, and another lane could restore it early. The protocol models
-found this case (see :doc:`protocol_models`). F may
+found this case (see :doc:`protocol_models`). In the lane as built, a saving
+segment's last byte waits until the cycle after the previous save's
+acknowledgment, so the two events never fall in one cycle, and the scheduler
+applies them in this order all the same. F may
 therefore be staged to S while S still scans F or saves F. In the first case
 the lane keeps the context (no save and no restore). In the second case the
 lane issues the restore only after the save is acknowledged. So a restore of

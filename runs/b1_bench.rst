@@ -39,30 +39,65 @@ time-zero settle code alone, so the net never changed. The bench now copies
 its inputs into module variables before they reach the design. The same fault
 would have hit gate-level simulation.
 
+The second round left survivors on every level, and each got a better test
+where a legal input can show it. The ``rules`` run now loads a distinct class
+table into each lane and reads all 1,024 entries back, carries an odd value of
+counter 3 across restores on every lane, and sends bursts of one flow that
+must stay in one lane while it has room. The ``secded`` run restores single
+errors of every syndrome group and a double error through each lane, and the
+``short`` run saves and restores sixteen flows of one bank from all four lanes
+at once. The match monitor also requires all matches of a segment to carry
+one lane.
+
 .. list-table::
    :header-rows: 1
 
    * - level
-     - all (at least 85%)
-     - control (at least 70%)
-     - result
+     - first round, all (at least 85%)
+     - last round, all
+     - last round, control (at least 70%)
    * - rxe_lane
-     - 26 of 30 (86.7%)
-     - 18 of 20 (90%)
-     - PASS
+     - 26 of 30
+     - 28 of 30
+     - 18 of 20
    * - rxe_context_store
-     - 21 of 30 (70%)
-     - passed
-     - FAIL, listed in ``signoff/pending``
+     - 21 of 30
+     - 28 of 30
+     - 15 of 20
    * - rxe_cluster
-     - 27 of 30 (90%)
-     - 18 of 20 (90%)
-     - PASS
+     - 27 of 30
+     - 29 of 30
+     - 18 of 20
 
-The lane's survivors include a state bit above 7 that no rule table reached,
-bit 11 of a restored context, and the class table's row decode. The store's
-survivors sit in the crossbar's queues and arbiters, the
-initializer and one lane's decoder. They need tests of save and restore under
-bank contention from every lane and of double errors on lane restores. Some
-cannot be shown at the ports at all, because the debug port is used only while
-the cluster is idle. Each survivor gets a better test or a written reason.
+These survivors change nothing that a legal input can show:
+
+- The debug port counted behind a lane port in bank 6's arbiter (top 15), and
+  the debug queue's entry gate held open (store 109). A debug access needs the
+  cluster idle, so it never meets a lane request, and its entry is never read
+  from the queue.
+- Class-table group 11 written on any write (top 105). Its clock gate opens
+  only on a write to that group, so the change shows only in shift mode.
+- The debug write data loaded every cycle (top 107). It holds the same value
+  in the cycle in which the store takes it.
+- A port queue's ``holding`` flag without reset (store 0), which is
+  recomputed to 0 in the first cycle after any reset before it can matter.
+- The initializer starting one cycle early (store 6). ``in_tready`` then rises
+  263 instead of 264 cycles after the reset, and the specification bounds
+  only the lower end.
+- An extra bank write in a cycle where another port restores from that bank
+  (store 92 and 110). The read comes before the write, and the flow's next
+  access is its own save.
+- A bank arbiter whose priority never moves (store 95). Every request is still
+  served in port order, and the specification fixes no order among ports.
+- The crossbar enabled during initialization (store 101). No request can
+  exist then.
+
+Two weaknesses were found with scratch faults in the scheduler that no run
+catches: applying ``seg_done`` before ``seg_saved`` in the same cycle, and
+ending a flow's activity at ``seg_done`` instead of ``seg_saved``. The first
+cannot occur in this RTL, because a lane holds a saving segment's last byte
+until the cycle after its previous save is acknowledged, so the two events
+are at least a cycle apart (582 saving ends in the new case, none in the
+acknowledgment's cycle). In the second, the save always reached the bank
+before the early restore in the stimulus tried. The protocol models catch
+both.

@@ -8,7 +8,7 @@ The design is **not signed off**. It has been placed at every level; clock trees
 
 ## Targets and results
 
-Timing figures are setup at SS with ideal clocks and placement parasitics, and rest on the typical-only SRAM model, so they are estimates. Runs are described in [runs/index.rst](runs/index.rst); all figures below come from commit of this landing.
+Timing figures are setup at SS with ideal clocks and placement parasitics, and rest on the typical-only SRAM model, so they are estimates. Runs are described in [runs/index.rst](runs/index.rst). Placement figures come from commit c8b669c (runs P1 to P4), the bench and mutant figures from commit 7efac9a (run B1), and the own checks from commit a9b891a (run V1).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -25,6 +25,10 @@ Timing figures are setup at SS with ideal clocks and placement parasitics, and r
 | routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
 | static IR drop | at most 3% per rail (1.5% per level) | not run yet | |
 | planned cells | lane 20,000, store 19,000, top 13,000 | 14,877, 13,516, 18,129 at first synthesis | P1, P2, P4 |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 18 of 20, store 28 of 30 and 15 of 20, top 29 of 30 and 18 of 20 | B1 |
+| coverage | 90% of lines and branches | top passes (first round); not yet required | B1 |
+| scan chains | every flop but the synchronizers, balanced within 10% | every chain shifts at every level; partitions balanced within 0.1%; the top's chains 8 and 9 are 37% longer | V1 |
+| control outputs after reset | none unknown, ctl_phase included | none unknown in any release order (four-state simulation) | V1 |
 
 ## Open items
 
@@ -33,7 +37,10 @@ Timing figures are setup at SS with ideal clocks and placement parasitics, and r
 - The store's SRAM read to response register has about 60 ps at placement, before the clock tree.
 - One flow sending back to back scans at 0.46 byte a cycle, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
-- Mutant analysis, gate-level simulation, the scan-shift simulation, the four-state reset simulation, flat timing and the scripts for the targets that the sign-off command does not measure are not run yet.
+- Gate-level simulation, flat timing across the hierarchy, and the scripts for the targets that the sign-off command measures only after routing (hold-buffer share, channel widths, skew at port registers, the B0 pre-count) are not run yet.
+- The top's own flops all go on chains 8 and 9, which makes them 37% longer than the lane chains; they should be spread over all ten chains.
+- Two scheduler faults tried by hand in a scratch copy are caught by the protocol models but by no bench run, because the design never produces the timing that exposes them (see run B1).
+- Icarus 13 cannot read the RTL as written (variable indices on packed arrays), so the four-state simulation reads it as Yosys elaborates it.
 
 Every item that the sign-off command finds and that is not met stands in `signoff/pending` with its figure.
 
@@ -73,5 +80,7 @@ Other targets:
 | `make targets-LEVEL` | the floorplan and scan target check of a placed level |
 | `make pictures` | the placement pictures in `runs/img/` |
 | `make model` | the Murphi models, outside CI |
+| `make reset-xsim` | the four-state reset simulation in Icarus |
+| `make scan-shift-LEVEL` | the scan shift through every chain of a placed level |
 
 Each stage saves a database and is redone only when the content of its inputs changes. `THREADS` (default 4) is part of a stage's inputs, so runs repeat exactly at a fixed thread count. `build/` may be a link to a folder on a scratch disk.
