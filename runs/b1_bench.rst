@@ -58,7 +58,7 @@ one lane.
      - last round, control (at least 70%)
    * - rxe_lane
      - 26 of 30
-     - 28 of 30
+     - 29 of 30 (one more proved equivalent)
      - 18 of 20
    * - rxe_context_store
      - 21 of 30
@@ -75,8 +75,9 @@ These survivors change nothing that a legal input can show:
   the debug queue's entry gate held open (store 109). A debug access needs the
   cluster idle, so it never meets a lane request, and its entry is never read
   from the queue.
-- Class-table group 11 written on any write (top 105). Its clock gate opens
-  only on a write to that group, so the change shows only in shift mode.
+- Class-table group 11 or 9 written on any write (top 105, lane 98). Its clock
+  gate opens only on a write to that group, so the change shows only in shift
+  mode.
 - The debug write data loaded every cycle (top 107). It holds the same value
   in the cycle in which the store takes it.
 - A port queue's ``holding`` flag without reset (store 0), which is
@@ -91,6 +92,17 @@ These survivors change nothing that a legal input can show:
   served in port order, and the specification fixes no order among ports.
 - The crossbar enabled during initialization (store 101). No request can
   exist then.
+- A lane's save acknowledgment coming out of reset set (lane 11). Only the
+  scheduler reads it, to clear a saving flag that is still clear then, and no
+  segment can be staged while the store initializes.
+- A segment's end decided wrongly when the next segment of the same flow is
+  staged in the cycle of its last byte (lane 94). The lane then keeps the
+  context instead of restoring it after the save, so matches and stored
+  contexts are the same and only the lane's internal timing differs.
+
+The rule tables first used only states 1 to 4, so a lost state bit 3 went
+unseen (lane 22). The rules now count in states 13, 26, 41 and 58, and the
+lane-check rules in 9, 30, 47 and 63, and the mutant fails every run.
 
 Two weaknesses were found with scratch faults in the scheduler that no run
 catches: applying ``seg_done`` before ``seg_saved`` in the same cycle, and

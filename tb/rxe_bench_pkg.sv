@@ -1555,7 +1555,9 @@ class rxe_bench;
     int flows [$];
     logic [11:0] unmapped [6];
     logic [11:0] together [3];
+    int record_index;
     unmapped = '{12'h038, 12'h03c, 12'h040, 12'h100, 12'h800, 12'hffc};
+    record_index = {2'b00, 6'(RULE_STATE[0]), 2'b00};
     together = '{REG_ACCESS_DATA_HI, REG_FLIP_LO, REG_IRQ_ENABLE};
     standard_start(1'b0);
 
@@ -1626,7 +1628,7 @@ class rxe_bench;
     access(TARGET_CLASS, 1, 8'h41, COMMAND_WRITE, 64'(~model.class_table[8'h41]), response);
     if (response !== SLVERR)
       fail($sformatf("class write while scanning answered %0d", response));
-    access(TARGET_RECORD, 2, 10'h004, COMMAND_WRITE, ~model.records[1][0], response);
+    access(TARGET_RECORD, 2, record_index, COMMAND_WRITE, ~model.records[RULE_STATE[0]][0], response);
     if (response !== SLVERR)
       fail($sformatf("record write while scanning answered %0d", response));
     access(TARGET_CONTEXT, 0, flows[0], COMMAND_WRITE, 64'h0, response);
@@ -1656,8 +1658,8 @@ class rxe_bench;
     table_read(TARGET_CLASS, 1, 8'h41, wide);
     if (wide !== 64'(model.class_table[8'h41]))
       fail($sformatf("refused class write changed the table: %h", wide));
-    table_read(TARGET_RECORD, 2, 10'h004, wide);
-    if (wide !== model.records[1][0])
+    table_read(TARGET_RECORD, 2, record_index, wide);
+    if (wide !== model.records[RULE_STATE[0]][0])
       fail($sformatf("refused record write changed the record: %h", wide));
     context_check(flows[0]);
 

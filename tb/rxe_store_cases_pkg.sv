@@ -40,8 +40,8 @@ class rxe_store_cases #(type BENCH = int);
     record_t record;
     context_t value;
     value = dense_context();
-    value.state = 6'(k + 1);
-    record = bench.model.records[k + 1][END_CLASS + k];
+    value.state = 6'(RULE_STATE[k]);
+    record = bench.model.records[RULE_STATE[k]][END_CLASS + k];
     case (record.select)
       2'd0: value.counter0 = record.lower;
       2'd1: value.counter1 = record.lower;
@@ -61,8 +61,8 @@ class rxe_store_cases #(type BENCH = int);
       context_t unused;
       int k;
       bit counting;
-      counting = start.state >= 1 && start.state <= 4;
-      k = counting ? int'(start.state) - 1 : bench.rng.range(0, 3);
+      counting = rule_of_state(int'(start.state)) >= 0;
+      k = counting ? rule_of_state(int'(start.state)) : bench.rng.range(0, 3);
       text.delete();
       if (attempt > 0 || !counting) begin
         text.push_back(member(START_CLASS + k));

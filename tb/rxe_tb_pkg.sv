@@ -142,6 +142,18 @@ package rxe_tb_pkg;
   localparam int START_CLASS = 8;   // classes 8 to 11 start rules 0 to 3
   localparam int END_CLASS = 12;    // classes 12 to 15 end rules 0 to 3
 
+  // Counting states of rules 0 to 3. Every one has bit 3 set and together they set each state bit,
+  // so a state bit lost on the way to the next row leaves the rule in a state that was never loaded.
+  localparam int RULE_STATE [4] = '{13, 26, 41, 58};
+
+  // rule counted in a state, -1 for none
+  function automatic int rule_of_state(int state);
+    foreach (RULE_STATE[k])
+      if (RULE_STATE[k] == state)
+        return k;
+    return -1;
+  endfunction
+
   // Random byte classes, every class given at least one byte.
   function automatic void random_classes(rxe_model model, rxe_random rng);
     int order [256];
@@ -159,14 +171,20 @@ package rxe_tb_pkg;
       model.class_table[order[i]] = (i < CLASSES) ? 4'(i) : 4'(rng.range(0, CLASSES - 1));
   endfunction
 
-  // Four counted rules, rule k as "start_k body_k{n,m} end_k" on counter k from state k+1. Start
-  // classes never count, so the table passes the supported-rule check.
+  // Four counted rules, rule k as "start_k body_k{n,m} end_k" on counter k in state RULE_STATE[k].
+  // Start classes never count, so the table passes the supported-rule check.
   function automatic void rule_set(rxe_model model, rxe_random rng);
+    int sources [5];
     random_classes(model, rng);
     foreach (model.records[s, c])
       model.records[s][c] = make_record(s, s, 0, 0, COUNTER_MAX, 8'h00, 0);
 
-    for (int s = 0; s <= 4; s++) begin
+    sources[0] = 0;
+    foreach (RULE_STATE[k])
+      sources[k + 1] = RULE_STATE[k];
+    foreach (sources[i]) begin
+      int s;
+      s = sources[i];
       for (int c = 0; c < CLASSES; c++)
         model.records[s][c] = make_record(0, 0, rng.range(0, 3), 0, COUNTER_MAX, 8'h00, 0);
 
@@ -175,7 +193,8 @@ package rxe_tb_pkg;
         logic [7:0] action;
         action = 8'h00;
         action[2*k +: 2] = rng.chance(50) ? ACTION_RESET : ACTION_SET_ONE;
-        model.records[s][START_CLASS + k] = make_record(k + 1, k + 1, k, 0, COUNTER_MAX, action, 0);
+        model.records[s][START_CLASS + k] = make_record(RULE_STATE[k], RULE_STATE[k], k, 0, COUNTER_MAX,
+                                                        action, 0);
       end
     end
 
@@ -183,7 +202,7 @@ package rxe_tb_pkg;
     for (int k = 0; k < 4; k++) begin
       int state;
       int other;
-      state = k + 1;
+      state = RULE_STATE[k];
       other = (k + 2) % 4;
       for (int c = 0; c < BODY_CLASSES; c++) begin
         logic [7:0] action;
@@ -207,6 +226,7 @@ package rxe_tb_pkg;
         int lower;
         int upper;
         int select;
+        int pass;
         action = 8'h00;
         if (j != k) begin
           model.records[state][END_CLASS + j] = make_record(0, 0, 0, 0, COUNTER_MAX, action, 0);
@@ -217,8 +237,10 @@ package rxe_tb_pkg;
         select = rng.chance(75) ? k : other;
         lower = rng.range(0, 5);
         upper = rng.chance(30) ? COUNTER_MAX : lower + rng.range(0, 6);
-        model.records[state][END_CLASS + j] = make_record(rng.chance(50) ? state : 0, 0, select, lower, upper,
-                                                          action, rng.range(1, 65535));
+        // an end that matches either stays or leaves, and one that fails does the other
+        pass = rng.chance(50) ? state : 0;
+        model.records[state][END_CLASS + j] = make_record(pass, state - pass, select, lower, upper, action,
+                                                          rng.range(1, 65535));
       end
     end
   endfunction
@@ -278,11 +300,12 @@ package rxe_tb_pkg;
     model.records[1][6] = make_record(0, 1, 0, 100, 100, actions(ACTION_INCREMENT, 0, 0, 0), 16'ha100);
   endfunction
 
-  // Lane-check table: rule k is "s_k x{n_k} z" on counter k from state k+1, with s_k one of a, b, c
-  // and d. Inside a rule, y matches while the count is 2 to 4, and the marker m matches in every state
-  // without changing the context. Bytes outside the rules keep class 0 here; every lane loads its own
-  // classes for them.
+  // Lane-check table: rule k is "s_k x{n_k} z" on counter k in state LANE_RULE_STATE[k], with s_k one
+  // of a, b, c and d. Inside a rule, y matches while the count is 2 to 4, and the marker m matches in
+  // every state without changing the context. Bytes outside the rules keep class 0 here; every lane
+  // loads its own classes for them.
   localparam int LANE_RULE_COUNT [4] = '{37, 22, 90, 45};
+  localparam int LANE_RULE_STATE [4] = '{9, 30, 47, 63};
   localparam logic [1:0] LANE_RULE_START [4] = '{ACTION_RESET, ACTION_SET_ONE, ACTION_RESET, ACTION_SET_ONE};
   localparam logic [15:0] MARKER_TAG = 16'h6d00;
   localparam logic [15:0] COUNT_TAG = 16'h7a00;     // z, plus the counter
@@ -301,23 +324,28 @@ package rxe_tb_pkg;
     foreach (model.records[s, c])
       model.records[s][c] = make_record(s, s, 0, 0, COUNTER_MAX, 8'h00, 0);
 
-    for (int s = 0; s <= 4; s++) begin
+    for (int i = 0; i <= 4; i++) begin
+      int s;
+      s = (i == 0) ? 0 : LANE_RULE_STATE[i - 1];
       model.records[s][M] = make_record(s, s, 0, 0, COUNTER_MAX, 8'h00, MARKER_TAG);
       for (int k = 0; k < 4; k++) begin
         logic [7:0] action;
         action = 8'h00;
         action[2*k +: 2] = LANE_RULE_START[k];
-        model.records[s][1 + k] = make_record(k + 1, k + 1, k, 0, COUNTER_MAX, action, 0);
+        model.records[s][1 + k] = make_record(LANE_RULE_STATE[k], LANE_RULE_STATE[k], k, 0, COUNTER_MAX,
+                                              action, 0);
       end
     end
 
     for (int k = 0; k < 4; k++) begin
       logic [7:0] action;
+      int state;
+      state = LANE_RULE_STATE[k];
       action = 8'h00;
       action[2*k +: 2] = ACTION_INCREMENT;
-      model.records[k + 1][X] = make_record(k + 1, k + 1, k, 0, COUNTER_MAX, action, 0);
-      model.records[k + 1][Y] = make_record(k + 1, k + 1, k, 2, 4, 8'h00, RANGE_TAG | 16'(k));
-      model.records[k + 1][Z] = make_record(0, 0, k, LANE_RULE_COUNT[k], LANE_RULE_COUNT[k], 8'h00,
+      model.records[state][X] = make_record(state, state, k, 0, COUNTER_MAX, action, 0);
+      model.records[state][Y] = make_record(state, state, k, 2, 4, 8'h00, RANGE_TAG | 16'(k));
+      model.records[state][Z] = make_record(0, 0, k, LANE_RULE_COUNT[k], LANE_RULE_COUNT[k], 8'h00,
                                             COUNT_TAG | 16'(k));
     end
   endfunction

@@ -25,7 +25,7 @@ Timing figures are setup at SS with ideal clocks and placement parasitics, and r
 | routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
 | static IR drop | at most 3% per rail (1.5% per level) | not run yet | |
 | planned cells | lane 20,000, store 19,000, top 13,000 | 14,877, 13,516, 18,129 at first synthesis | P1, P2, P4 |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 28 of 30 and 18 of 20, store 28 of 30 and 15 of 20, top 29 of 30 and 18 of 20 | B1 |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 29 of 30 and 18 of 20, store 28 of 30 and 15 of 20, top 29 of 30 and 18 of 20 | B1 |
 | coverage | 90% of lines and branches | top passes (first round); not yet required | B1 |
 | scan chains | every flop but the synchronizers, balanced within 10% | every chain shifts at every level; partitions balanced within 0.1%; the top's chains 8 and 9 are 37% longer | V1 |
 | control outputs after reset | none unknown, ctl_phase included | none unknown in any release order (four-state simulation) | V1 |
