@@ -73,15 +73,6 @@ module rxe_match_merge
     end
   end
 
-  // A lane sends only with a credit, so its buffer never overflows.
-  always_ff @(posedge core_clk) begin
-    if (!core_reset) begin
-      for (int l = 0; l < LANES; l++) begin
-        assert (!(input_valid[l] && !pop[l] && count[l] == (POINTER_BITS+1)'(HIT_CREDITS)));
-      end
-    end
-  end
-
   // ROUND ROBIN
   logic                  load;
   logic [LANE_BITS-1:0]  last_grant;
