@@ -20,6 +20,41 @@ set level_channel_density 0.30
 set level_place_density 0.62
 set level_scan_chains 2
 
+# CLOCK TREE
+# A BUFx12 root and leaves of BUFx4 to BUFx12, estimated on M5, whose
+# resistance is about a third of the platform's clock figure.
+set level_clock_root_buffer BUFx12_ASAP7_75t_L
+set level_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set level_clock_wire_layer M5
+set level_clock_layers {M4 M6}
+
+# TIMING REPAIR
+# Data nets are repaired 20% below the SDC's 100 ps, and hold 10 ps beyond the
+# SDC's uncertainty, so that the B0 limits (75 ps, 10 ps) need few changes.
+set level_slew_margin 20
+set level_cap_margin 10
+set level_setup_margin 20
+set level_hold_margin 10
+set level_hold_area_cap 0.08
+
+# ROUTING
+# Cell pins and rails sit on M1, signal routes run from M2 up to the supply pin layer.
+set level_route_layers {M2 M6}
+set level_adjustment_gain 2.0
+set level_adjustment_range {0.15 0.60}
+set level_channel_adjustment 0.60
+set level_route_iterations 64
+set level_route_setup_miss 30.0  ;# ps below zero that the routers may still close
+set level_route_hold_miss 10.0
+
+# B0 stepping
+set level_b0_transition 75.0
+set level_b0_hold_step 5.0
+set level_b0_share 0.03
+
+# FINISHING
+set level_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # The eight banks stand as four columns of two on the south edge. The two
 # columns of each pair face each other across a pin channel that holds the
 # pair's bank logic, and the crossbar sits between the pairs. The ports and
@@ -64,8 +99,10 @@ proc level_floorplan {} {
     [list [expr {$core_lx + $sram_width + $gap}] R0] \
     [list [expr {$core_ux - 2 * $sram_width - $gap}] MY] \
     [list [expr {$core_ux - $sram_width}] R0]]
-  set lower_y $core_ly
-  set upper_y [expr {$core_ly + $sram_height + 2 * $row_height}]
+  # The pins reach the M4 tracks only with the origin on the 48 nm M4 pitch.
+  set track 0.048
+  set lower_y [expr {ceil($core_ly / $track) * $track}]
+  set upper_y [expr {ceil(($lower_y + $sram_height + 2 * $row_height) / $track) * $track}]
   set index 0
   foreach column $columns {
     lassign $column x orientation

@@ -20,6 +20,41 @@ set level_channel_density 0.30
 set level_place_density 0.62
 set level_scan_chains 2
 
+# CLOCK TREE
+# A BUFx12 root and leaves of BUFx4 to BUFx12, estimated on M5, whose
+# resistance is about a third of the platform's clock figure.
+set level_clock_root_buffer BUFx12_ASAP7_75t_L
+set level_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set level_clock_wire_layer M5
+set level_clock_layers {M4 M6}
+
+# TIMING REPAIR
+# Data nets are repaired 20% below the SDC's 100 ps, and hold 10 ps beyond the
+# SDC's uncertainty, so that the B0 limits (75 ps, 10 ps) need few changes.
+set level_slew_margin 20
+set level_cap_margin 10
+set level_setup_margin 20
+set level_hold_margin 10
+set level_hold_area_cap 0.08
+
+# ROUTING
+# Cell pins and rails sit on M1, signal routes run from M2 up to the supply pin layer.
+set level_route_layers {M2 M6}
+set level_adjustment_gain 2.0
+set level_adjustment_range {0.15 0.60}
+set level_channel_adjustment 0.60
+set level_route_iterations 64
+set level_route_setup_miss 30.0  ;# ps below zero that the routers may still close
+set level_route_hold_miss 10.0
+
+# B0 stepping
+set level_b0_transition 75.0
+set level_b0_hold_step 5.0
+set level_b0_share 0.03
+
+# FINISHING
+set level_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # The four banks stand two on each side of a central column for the step
 # unit and the class table, their pins facing the column. The stacks sit on
 # the north edge, so the ports and their registers have full rows along the
@@ -61,8 +96,10 @@ proc level_floorplan {} {
   set core_lx [dbu_to_um [$core xMin]]
   set core_ux [dbu_to_um [$core xMax]]
   set core_uy [dbu_to_um [$core yMax]]
-  set upper_y [expr {$core_uy - $sram_height}]
-  set lower_y [expr {$upper_y - $sram_height - 2 * $row_height}]
+  # The pins reach the M4 tracks only with the origin on the 48 nm M4 pitch.
+  set track 0.048
+  set upper_y [expr {floor(($core_uy - $sram_height) / $track) * $track}]
+  set lower_y [expr {floor(($upper_y - $sram_height - 2 * $row_height) / $track) * $track}]
   set right_x [expr {$core_ux - $sram_width}]
   lassign $srams bank0 bank1 bank2 bank3
   place_fixed $bank0 $core_lx $upper_y MY
