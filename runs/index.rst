@@ -79,3 +79,33 @@ placement. The records below the table give the cause and fix of each.
      -
      -
      - :doc:`v1_own_checks`
+   * - R1
+     - rxe_lane
+     - GDS
+     - +77 (FF +229)
+     - 0
+     - +0.6 (FF)
+     - 0
+     - 0
+     - 3,026
+     - :doc:`r1_partition_routing`
+   * - R2
+     - rxe_context_store
+     - GDS
+     - +23.5 (FF +296)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0
+     - 2,883
+     - :doc:`r1_partition_routing`
+   * - S1
+     - rxe_lane
+     - whole sign-off, SIGNOFF PASS
+     - +74.4
+     - 0
+     - +0.57
+     - 0
+     - 0 (stock rules aside)
+     - 2,991
+     - :doc:`s1_lane_signoff`
