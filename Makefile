@@ -8,7 +8,7 @@ SDC_DIR ?= flow/sdc
 
 LEVELS := rxe_lane rxe_context_store rxe_cluster
 PARTITIONS := rxe_lane rxe_context_store
-STAGES := synth floorplan pdn place cts route finish
+STAGES := synth floorplan pdn place cts route repair finish
 
 FLOW := flow
 SCRIPTS := $(FLOW)/scripts
@@ -84,6 +84,10 @@ $(BUILD)/$(1)/sig/route.sig: FORCE $(call routed_views,$(1))
 	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/route.tcl $(SCRIPTS)/route_image.tcl $(corner_scripts) $(call odb_scripts,$(1)) \
 	  $(call sdc_file,$(1)) $(call routed_views,$(1))
 
+$(BUILD)/$(1)/sig/repair.sig: FORCE $(call routed_views,$(1))
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/repair.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
+	  $(call routed_views,$(1))
+
 $(BUILD)/$(1)/sig/finish.sig: FORCE $(call routed_views,$(1))
 	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/finish.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
 	  $(call routed_views,$(1))
@@ -129,7 +133,10 @@ $(BUILD)/$(1)/5_1_cts.odb: $(BUILD)/$(1)/4_place.odb $(BUILD)/$(1)/sig/cts.sig
 $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_cts.odb $(BUILD)/$(1)/sig/route.sig
 	@$(RUN) $(BUILD)/$(1)/logs/5_2_route.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/route.tcl
 
-$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/sig/finish.sig
+$(BUILD)/$(1)/5_3_repair.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/sig/repair.sig
+	@$(RUN) $(BUILD)/$(1)/logs/5_3_repair.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/repair.tcl
+
+$(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_3_repair.odb $(BUILD)/$(1)/sig/finish.sig
 	@$(RUN) $(BUILD)/$(1)/logs/6_finish.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/finish.tcl
 
 $(BUILD)/$(1)/6_final.def $(BUILD)/$(1)/6_final.v: $(BUILD)/$(1)/6_final.odb
@@ -147,8 +154,9 @@ $(BUILD)/$(1)/views/$(1).done: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/sig/views
 
 $(1)-cts: $(BUILD)/$(1)/5_1_cts.odb
 $(1)-route: $(BUILD)/$(1)/5_2_route.odb
+$(1)-repair: $(BUILD)/$(1)/5_3_repair.odb
 $(1)-finish: $(BUILD)/$(1)/6_final.gds $(if $(filter $(1),$(PARTITIONS)),$(BUILD)/$(1)/views/$(1).done)
-.PHONY: $(1)-cts $(1)-route $(1)-finish
+.PHONY: $(1)-cts $(1)-route $(1)-repair $(1)-finish
 
 $(1)-synth: $(BUILD)/$(1)/1_synth.v
 $(1)-floorplan: $(BUILD)/$(1)/2_floorplan.odb
@@ -160,9 +168,8 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top reads the partitions' placed views.
-$(BUILD)/rxe_cluster/2_floorplan.odb: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef \
-  $(BUILD)/$(partition)/abstract/$(partition)_SS.lib)
+# The top reads the partitions' routed views.
+$(BUILD)/rxe_cluster/2_floorplan.odb: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).done)
 
 # Each check of the flow must stop a broken copy of the placed lane.
 flow-selftest: $(BUILD)/rxe_lane/4_place.odb
@@ -202,7 +209,7 @@ function-%:
 TARGET_FAULTS := orientation pin_side chain layer keepout
 target_check = env LEVEL=$(1) ODB=$(BUILD)/$(1)/4_place.odb FLOORPLAN_ODB=$(BUILD)/$(1)/3_pdn.odb \
   SETTINGS=$(FLOW)/levels/$(1).tcl PLATFORM_DIR=$(PLATFORM_DIR) \
-  PARTITION_LEFS="$(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).lef))"
+  PARTITION_LEFS="$(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef))"
 
 targets-%: $(BUILD)/%/4_place.odb
 	@$(RUN) $(BUILD)/$*/logs/targets.log $(call target_check,$*) REPORT=$(BUILD)/$*/reports/targets.txt \
@@ -226,7 +233,7 @@ ci-early: $(BUILD)/rxe_lane/4_place.odb $(BUILD)/rxe_context_store/1_synth.v $(B
   $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/abstract/$(partition).done)
 	signoff run signoff/rxe_lane.toml --early $(BUILD)/rxe_lane/4_place.odb -j $(THREADS) --out $(CI_DIR)/early-rxe_lane
 	signoff run signoff/rxe_context_store.toml --early $(BUILD)/rxe_context_store/1_synth.v -j $(THREADS) --out $(CI_DIR)/early-rxe_context_store
-	signoff run signoff/rxe_cluster.toml --early $(BUILD)/rxe_cluster/1_synth.v -j $(THREADS) --out $(CI_DIR)/early-rxe_cluster
+	signoff run signoff/rxe_cluster.toml --early $(BUILD)/rxe_cluster/1_synth.v -D views=abstract -j $(THREADS) --out $(CI_DIR)/early-rxe_cluster
 
 .PHONY: ci ci-function ci-targets ci-early
 
@@ -251,3 +258,66 @@ reset-xsim:
 # Scan shift through every chain of a level's netlist (scan-shift-rxe_lane)
 scan-shift-%:
 	bash tests/scan_shift/run $*
+
+# SIGN-OFF
+# Every level to GDS, the partitions' sign-off runs first (the top's levels
+# check reads them under build/signoff), then the top's, then the project's
+# own scripts. RECORD=1 writes the figures to runs/signoff.csv instead of
+# comparing them.
+RECORD ?=
+OWN_DIR := $(BUILD)/own
+
+signoff:
+	@date +%s > $(BUILD)/signoff.start
+	@$(MAKE) -j 2 rxe_lane-finish rxe_context_store-finish
+	@$(MAKE) -j 2 signoff-rxe_lane signoff-rxe_context_store
+	@$(MAKE) rxe_cluster-finish
+	@$(MAKE) signoff-rxe_cluster
+	@$(MAKE) own-checks
+	@echo "signoff: done in $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.start) )) s"
+
+signoff-%:
+	@mkdir -p $(BUILD)
+	signoff run signoff/$*.toml -j $(THREADS) $(if $(RECORD),--record) > $(BUILD)/signoff-$*.log 2>&1; \
+	  status=$$?; tail -n 1 $(BUILD)/signoff-$*.log; exit $$status
+
+# LAYOUT TARGETS
+# Hold buffers, SLVT, cell counts, the B0 pre-count and the top's channels on
+# a finished level. Each planted fault must make its own item fail.
+LAYOUT_FAULTS := hold slvt cells transition
+layout_env = env $(call stage_env,$(1)) ODB=$(BUILD)/$(1)/$(2) $(if $(filter 6_final.odb,$(2)),SPEF=$(BUILD)/$(1)/6_final.spef)
+
+layout-%: $(BUILD)/%/6_final.odb
+	@$(RUN) $(BUILD)/$*/logs/layout.log $(call layout_env,$*,6_final.odb) REPORT=$(BUILD)/$*/reports/layout.txt \
+	  openroad -no_init -no_splash -exit $(FLOW)/checks/layout.tcl
+	@tail -n 1 $(BUILD)/$*/reports/layout.txt
+
+layout-faults: $(BUILD)/rxe_lane/6_final.odb $(BUILD)/rxe_cluster/6_final.odb
+	@mkdir -p $(OWN_DIR)
+	@for fault in $(LAYOUT_FAULTS); do \
+	  if $(call layout_env,rxe_lane,6_final.odb) BREAK=$$fault REPORT=$(OWN_DIR)/layout-$$fault.txt \
+	    openroad -no_init -no_splash -exit $(FLOW)/checks/layout.tcl > $(OWN_DIR)/layout-$$fault.log 2>&1; then \
+	    echo "layout: planted fault $$fault was not caught"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL" $(OWN_DIR)/layout-$$fault.txt || { echo "layout: planted fault $$fault stopped the check without a finding"; exit 1; }; \
+	  echo "layout: planted fault $$fault caught: $$(grep -m1 '^FAIL' $(OWN_DIR)/layout-$$fault.txt)"; \
+	done
+	@if $(call layout_env,rxe_cluster,6_final.odb) BREAK=channel REPORT=$(OWN_DIR)/layout-channel.txt \
+	  openroad -no_init -no_splash -exit $(FLOW)/checks/layout.tcl > $(OWN_DIR)/layout-channel.log 2>&1; then \
+	  echo "layout: planted fault channel was not caught"; exit 1; fi
+	@grep -q "^FAIL channels:" $(OWN_DIR)/layout-channel.txt || { echo "layout: planted fault channel was not caught"; exit 1; }
+	@echo "layout: planted fault channel caught: $$(grep -m1 '^FAIL channels:' $(OWN_DIR)/layout-channel.txt)"
+
+# The project's own scripts on the finished levels; each runs to its end and
+# the target fails if any of them failed.
+OWN_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) targets-$(level) layout-$(level)) layout-faults reset-xsim
+
+own-checks:
+	@mkdir -p $(OWN_DIR)
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(OWN_DIR)/$$check.log 2>&1; then echo "PASS $$check"; \
+	  else echo "FAIL $$check (log $(OWN_DIR)/$$check.log)"; failed="$$failed $$check"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
+
+.PHONY: signoff own-checks layout-faults

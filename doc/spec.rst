@@ -780,7 +780,9 @@ The registered reset flops after them are on the chains. Scan flops are
 chains are stitched by placement after global placement. Each partition has two
 chains, balanced within 10%. The top's ``scan_in[9:0]`` and ``scan_out[9:0]``
 carry the lanes' eight chains (lane ``k`` on chains ``2k`` and ``2k+1``) and
-the store's two chains, each followed by half of the top's own flops. In the
+the store's two chains. The top's own flops are shared out over all ten
+chains, each chain taking the flops nearest its end, so that the ten chains
+end within 10% of one another. In the
 RTL the scan outputs of the partitions are tied low.
 
 Floorplan
@@ -927,6 +929,12 @@ partition to another then uses 450 + 40 + 450 ps, and the top has 310 ps for
 the wire between them. A top flop driving a partition input has 760 ps. The
 first placed lane used about 250 ps of its 450 on inputs and 176 ps on
 outputs. In shift mode the same split applies to the 10 ns scan period.
+
+Cell flavors and buffers have limits of their own. At most 25% of the cells
+of each level are SLVT, and hold buffers take at most 8% of its cell area
+(10% after B0). The plan of about 112,000 placed cells in all was corrected
+to the figure above after the first synthesis. The project's layout check
+(``flow/checks/layout.tcl``) measures these shares on each finished level.
 
 ECO readiness
 -------------

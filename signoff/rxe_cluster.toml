@@ -1,6 +1,10 @@
 include = "signoff/rxe_cluster.limits.toml"
 design = "design.json"
 
+# The partitions' routed views; CI's early run reads the placed ones (-D views=abstract).
+[vars]
+views = "views"
+
 [files]
 synth = "build/rxe_cluster/1_synth.v"
 odb = "build/rxe_cluster/6_final.odb"
@@ -19,15 +23,15 @@ name = "fakeram_256x64"
 
 [[macro]]
 name = "rxe_lane"
-lef = "build/rxe_lane/abstract/rxe_lane.lef"
+lef = "build/rxe_lane/$views/rxe_lane.lef"
 gds = "build/rxe_lane/6_final.gds"
-lib = { slow = "build/rxe_lane/abstract/rxe_lane_SS.lib", typical = "build/rxe_lane/abstract/rxe_lane_TT.lib", fast = "build/rxe_lane/abstract/rxe_lane_FF.lib" }
+lib = { slow = "build/rxe_lane/$views/rxe_lane_SS.lib", typical = "build/rxe_lane/$views/rxe_lane_TT.lib", fast = "build/rxe_lane/$views/rxe_lane_FF.lib" }
 
 [[macro]]
 name = "rxe_context_store"
-lef = "build/rxe_context_store/abstract/rxe_context_store.lef"
+lef = "build/rxe_context_store/$views/rxe_context_store.lef"
 gds = "build/rxe_context_store/6_final.gds"
-lib = { slow = "build/rxe_context_store/abstract/rxe_context_store_SS.lib", typical = "build/rxe_context_store/abstract/rxe_context_store_TT.lib", fast = "build/rxe_context_store/abstract/rxe_context_store_FF.lib" }
+lib = { slow = "build/rxe_context_store/$views/rxe_context_store_SS.lib", typical = "build/rxe_context_store/$views/rxe_context_store_TT.lib", fast = "build/rxe_context_store/$views/rxe_context_store_FF.lib" }
 
 # Scan ports are timed in both modes, at half the period.
 [[timing.port]]

@@ -26,8 +26,8 @@ set level_channel 10.0
 
 # PLACEMENT
 set level_place_density 0.55
+set level_placement_options {}
 set level_scan_chains 10
-set level_own_chains {8 9}
 
 # CLOCK TREE
 # A BUFx12 root and leaves of BUFx4 to BUFx12, estimated on M5, whose
@@ -36,6 +36,9 @@ set level_clock_root_buffer BUFx12_ASAP7_75t_L
 set level_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set level_clock_wire_layer M5
 set level_clock_layers {M4 M7}
+
+# Clock gates hung on the built tree rather than balanced by the tree builder
+set level_late_gates {u_clock_divider.u_gate.u_cell}
 
 # TIMING REPAIR
 # Data nets are repaired 20% below the SDC's 100 ps, and hold 10 ps beyond the

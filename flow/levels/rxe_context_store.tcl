@@ -18,6 +18,7 @@ set level_channel_density 0.30
 
 # PLACEMENT
 set level_place_density 0.62
+set level_placement_options {}
 set level_scan_chains 2
 
 # CLOCK TREE

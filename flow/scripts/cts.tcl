@@ -25,6 +25,20 @@ foreach sram [insts_of_master $sram_name] {
   $pin disconnect
 }
 
+# DIVIDER GATE
+# The tree builder balances the divider's gate as a macro and put about 650 ps
+# of delay buffers ahead of it, so ctl_clk came 500 ps after core_clk. The
+# gate's clock pin is hung on the finished tree instead, one level above a leaf.
+set gate_clock_pins {}
+foreach name [expr {[info exists level_late_gates] ? $level_late_gates : {}}] {
+  set pin [[block] findITerm $name/CLK]
+  if {$pin eq "NULL"} {
+    error "no clock gate $name"
+  }
+  lappend gate_clock_pins $pin
+  $pin disconnect
+}
+
 # CLOCK TREE
 clock_tree_synthesis -root_buf $level_clock_root_buffer -buf_list $level_clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -101,6 +115,31 @@ foreach pin $sram_clock_pins {
   puts [format "%s/clk on %s, fed like %s from %.1f um" [[$pin getInst] getName] [$buffer getName] \
     [$nearest getName] [dbu_to_um $best]]
   incr index
+}
+detailed_placement
+
+foreach pin $gate_clock_pins {
+  lassign [box_center [$pin getBBox]] pin_x pin_y
+  set best 1e18
+  foreach inst $leaf_buffers {
+    lassign [box_center [$inst getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  if {$best == 1e18} {
+    error "no free-running leaf buffer for [[$pin getInst] getName]"
+  }
+  set feed [[$nearest findITerm A] getNet]
+  set driver [$feed getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
+  $pin connect $feed
+  puts [format "%s/CLK on %s, above %s at %.1f um" [[$pin getInst] getName] [$feed getName] \
+    [$nearest getName] [dbu_to_um $best]]
 }
 detailed_placement
 

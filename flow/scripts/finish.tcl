@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/scripts/corners.tcl
 
-load_corner_checkpoint $build_dir/5_2_route.odb
+load_corner_checkpoint $build_dir/5_3_repair.odb
 read_built_constraints
 
 # FILL

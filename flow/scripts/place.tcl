@@ -8,7 +8,10 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock $bottom_layer-$top_la
 set_global_routing_layer_adjustment $bottom_layer-$top_layer 0.25
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $level_place_density
+if {[llength [info procs level_before_placement]] > 0} {
+  level_before_placement
+}
+global_placement -timing_driven {*}$level_placement_options -density $level_place_density
 puts [format "utilization at global placement: %.1f%%" [expr {100.0 * ([cell_area] + [macro_area]) / [core_area]}]]
 
 # SCAN CHAINS

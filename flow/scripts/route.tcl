@@ -47,6 +47,10 @@ if {[llength [insts_of_master $sram_name]] > 0} {
   }
 }
 
+if {[llength [info procs level_before_route]] > 0} {
+  level_before_route
+}
+
 # GLOBAL ROUTE
 # A layer that overflows gives back part of its adjustment, and the route is
 # tried again. An overflow that remains stops the stage with the congestion report.

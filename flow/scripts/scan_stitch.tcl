@@ -209,10 +209,12 @@ if {[llength $level_partitions] == 0} {
   }
 } else {
   # TOP CHAINS
-  # Each partition chain runs from the top's scan input to its scan output.
-  # The top's own flops are appended to the chains that leave the last partition.
+  # Each partition chain runs from the top's scan input to its scan output,
+  # and the top's own flops are shared out so that every chain ends at about
+  # the same length.
   set top_chain 0
-  set own_chains {}
+  set tails {}
+  set total [llength $scan_flops]
   foreach {partition instances} [level_scan_partitions] {
     set partition_lengths [partition_chain_lengths $partition]
     foreach inst $instances {
@@ -224,37 +226,70 @@ if {[llength $level_partitions] == 0} {
           $scan_input disconnect
         }
         $scan_input connect [port_net "scan_in\[$top_chain\]"]
-        set last [output_net $scan_output]
-        if {$top_chain in $level_own_chains} {
-          lappend own_chains $top_chain $last $length [$inst getName]
-        } else {
-          drive_port "scan_out\[$top_chain\]" $last
-          lappend chain_report [list $top_chain $length 0 [$inst getName]/scan_in\[$chain\] [$inst getName]/scan_out\[$chain\]]
-        }
+        set box [$scan_output getBBox]
+        lappend tails [list $top_chain [output_net $scan_output] $length [$inst getName]/scan_in\[$chain\] \
+          [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        incr total $length
         incr top_chain
       }
     }
   }
-  # West and east halves of the own flops, one for each chain that leaves the store
-  set by_x {}
+  set target [expr {int(ceil(double($total) / [llength $tails]))}]
+
+  # OWN FLOPS
+  # The chains take turns, each taking the free flop nearest its tail, until
+  # each reaches the target length.
+  set free {}
   foreach inst $scan_flops {
-    lappend by_x [list [lindex [flop_center $inst] 0] $inst]
+    lappend free [list {*}[flop_center $inst] $inst]
   }
-  set halves [split_even [lsort -integer -index 0 $by_x] [expr {[llength $own_chains] / 4}]]
-  foreach {chain source length inst_name} $own_chains half $halves {
-    set members {}
-    foreach entry $half {
-      lappend members [lindex $entry 1]
+  set members [dict create]
+  set position [dict create]
+  foreach tail $tails {
+    lassign $tail chain net length first x y
+    dict set members $chain {}
+    dict set position $chain [list $x $y [expr {max(0, $target - $length)}]]
+  }
+  while {[llength $free] > 0} {
+    set progress 0
+    foreach tail $tails {
+      set chain [lindex $tail 0]
+      lassign [dict get $position $chain] x y quota
+      if {$quota == 0 || [llength $free] == 0} {
+        continue
+      }
+      set best 0
+      set best_distance inf
+      set index 0
+      foreach entry $free {
+        set distance [expr {abs([lindex $entry 0] - $x) + abs([lindex $entry 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lassign [lindex $free $best] x y inst
+      set free [lreplace $free $best $best]
+      dict lappend members $chain $inst
+      dict set position $chain [list $x $y [expr {$quota - 1}]]
+      set progress 1
     }
-    set scan_output [[[block] findInst $inst_name] findITerm "scan_out\[[expr {$chain % 2}]\]"]
-    set box [$scan_output getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set flops [nearest_order $members $x $y]
-    set last [stitch $source $flops]
-    drive_port "scan_out\[$chain\]" $last
-    lappend chain_report [list $chain [expr {$length + [llength $flops]}] [llength $flops] \
-      $inst_name/scan_in\[[expr {$chain % 2}]\] [[lindex $flops end] getName]]
+    if {!$progress} {
+      error "[llength $free] own scan flops left over after every chain reached $target"
+    }
+  }
+  foreach tail $tails {
+    lassign $tail chain net length first
+    set flops [dict get $members $chain]
+    if {[llength $flops] > 0} {
+      set net [stitch $net $flops]
+      set last [[lindex $flops end] getName]
+    } else {
+      set last [regsub {scan_in} $first scan_out]
+    }
+    drive_port "scan_out\[$chain\]" $net
+    lappend chain_report [list $chain [expr {$length + [llength $flops]}] [llength $flops] $first $last]
   }
 }
 
@@ -274,7 +309,6 @@ puts $report [format "balance: shortest %d, longest %d (%.1f%%)" $shortest $long
 close $report
 puts [exec cat $reports_dir/scan_chains.txt]
 
-# The top's chains follow from the partitions' and are reported only.
-if {[llength $level_partitions] == 0 && $longest > 1.1 * $shortest} {
+if {$longest > 1.1 * $shortest} {
   error "scan chains differ by more than 10%"
 }

@@ -12,9 +12,10 @@ set_thread_count $::env(THREADS)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 
 # VIEWS
-# Partition views come from the partitions' own placed runs.
+# The top reads the partitions' routed views, those that their finishing
+# stage wrote at SS.
 proc partition_view {partition kind} {
-  set dir [file dirname $::build_dir]/$partition/abstract
+  set dir [file dirname $::build_dir]/$partition/views
   if {$kind eq "lef"} {
     return $dir/$partition.lef
   }

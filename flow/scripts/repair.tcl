@@ -1,0 +1,97 @@
+source $::env(FLOW_DIR)/scripts/corners.tcl
+
+load_corner_checkpoint $build_dir/5_2_route.odb
+read_built_constraints
+set_dont_use $dont_use_cells
+set_level_layers
+foreach scene [dict keys $timing_corners] {
+  read_spef -corner $scene $build_dir/5_2_route.spef
+}
+
+# DECISION
+# Detailed routing moves slew and hold away from the global-route estimates
+# that the route stage repaired on. A layout that misses the SDC's slew limit,
+# or keeps less than half the hold margin, gets one round of repair on its
+# extracted parasitics, and the nets that it touched are routed again.
+set summary_file $reports_dir/repair_summary.txt
+set summary [open $summary_file w]
+lassign [corner_slack fast min] routed_hold
+set slew_misses [expr {[count_violators -max_slew -scenes slow] + [count_violators -max_slew -scenes fast]}]
+puts $summary [format "%-34s %.1f ps" "hold worst slack (FF), routed" $routed_hold]
+puts $summary [format "%-34s %d" "max transition violations, routed" $slew_misses]
+set needed [expr {$slew_misses > 0 || $routed_hold < $level_hold_margin / 2.0}]
+puts $summary [format "%-34s %s" "repair round" [expr {$needed ? "run" : "not needed"}]]
+close $summary
+
+if {$needed} {
+  set before [dict create]
+  foreach inst [[block] getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+
+  # REPAIR
+  global_route -start_incremental
+  repair_design -slew_margin $level_slew_margin -cap_margin $level_cap_margin
+  repair_timing -hold -hold_margin $level_hold_margin -max_buffer_percent [hold_buffer_percent]
+  detailed_placement
+  check_placement -verbose -report_file_name $reports_dir/repair_check_placement.rpt
+
+  # TOUCHED NETS
+  # A net keeps its old wire unless that is destroyed, so every net on a new,
+  # moved or resized instance is routed again.
+  set touched [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # ROUTING
+  utl::teeStringBegin
+  set failed [catch {global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt} message]
+  set text [utl::teeStringEnd]
+  if {$failed} {
+    error "incremental global route failed: $message"
+  }
+  set drc_file $reports_dir/repair_drc.rpt
+  detailed_route -output_drc $drc_file -droute_end_iter $level_route_iterations -verbose 1
+  set violations [regexp -all {violation type} [exec cat $drc_file]]
+  set summary [open $summary_file a]
+  puts $summary [format "%-34s %d" "nets routed again" [dict size $touched]]
+  puts $summary [format "%-34s %d" "router DRC violations" $violations]
+  close $summary
+  check_antennas -report_file $reports_dir/repair_antennas.txt
+}
+
+# The database is written before extraction, which drops the router's patches.
+write_checkpoint $build_dir/5_3_repair.odb.partial
+
+# REPORTS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_repair.spef
+foreach scene [dict keys $timing_corners] {
+  read_spef -corner $scene $build_dir/5_3_repair.spef
+}
+timing_summary $reports_dir/repair_timing.txt repair
+set report [open $reports_dir/repair_timing.txt a]
+puts $report [exec cat $summary_file]
+close $report
+eco_precount $reports_dir/repair_timing.txt
+path_report $reports_dir/repair_paths.txt
+puts [exec cat $reports_dir/repair_timing.txt]
+
+file rename -force $build_dir/5_3_repair.odb.partial $build_dir/5_3_repair.odb
