@@ -49,7 +49,11 @@ stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1))
 
 # After placement the top reads the partitions' routed views and streams their layouts.
 corner_scripts = $(SCRIPTS)/corners.tcl
+# Their signatures take the views' content, so a partition that is built again
+# with the same result does not start the top again.
 routed_views = $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).done))
+view_files = $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef \
+  $(foreach corner,SS TT FF,$(BUILD)/$(partition)/views/$(partition)_$(corner).lib)))
 routed_gds = $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/6_final.gds))
 LAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
@@ -66,8 +70,9 @@ synth_inputs_$(1) = THREADS=$(THREADS) RTL_DIRS="$(RTL_DIRS)" $(SCRIPTS)/synth.t
 $(BUILD)/$(1)/sig/synth.sig: FORCE
 	@$(STAMP) $$@ $$(synth_inputs_$(1)) $(call rtl_files,$(1))
 
-$(BUILD)/$(1)/sig/floorplan.sig: FORCE
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_replace.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
+$(BUILD)/$(1)/sig/floorplan.sig: FORCE $(call routed_views,$(1))
+	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_replace.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
+	  $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/pdn.sig: FORCE
 	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/pdn.tcl $(call odb_scripts,$(1))
@@ -78,19 +83,19 @@ $(BUILD)/$(1)/sig/place.sig: FORCE
 
 $(BUILD)/$(1)/sig/cts.sig: FORCE $(call routed_views,$(1))
 	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/cts.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
-	  $(call routed_views,$(1))
+	  $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/route.sig: FORCE $(call routed_views,$(1))
 	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/route.tcl $(SCRIPTS)/route_image.tcl $(corner_scripts) $(call odb_scripts,$(1)) \
-	  $(call sdc_file,$(1)) $(call routed_views,$(1))
+	  $(call sdc_file,$(1)) $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/repair.sig: FORCE $(call routed_views,$(1))
 	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/repair.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
-	  $(call routed_views,$(1))
+	  $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/finish.sig: FORCE $(call routed_views,$(1))
 	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/finish.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
-	  $(call routed_views,$(1))
+	  $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/gds.sig: FORCE $(call routed_gds,$(1))
 	@$(STAMP) $$@ $(SCRIPTS)/stream.sh $(LAYOUT_TECH) $(call routed_gds,$(1))
@@ -168,8 +173,6 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# The top reads the partitions' routed views.
-$(BUILD)/rxe_cluster/2_floorplan.odb: $(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).done)
 
 # Each check of the flow must stop a broken copy of the placed lane.
 flow-selftest: $(BUILD)/rxe_lane/4_place.odb
@@ -308,9 +311,19 @@ layout-faults: $(BUILD)/rxe_lane/6_final.odb $(BUILD)/rxe_cluster/6_final.odb
 	@grep -q "^FAIL channels:" $(OWN_DIR)/layout-channel.txt || { echo "layout: planted fault channel was not caught"; exit 1; }
 	@echo "layout: planted fault channel caught: $$(grep -m1 '^FAIL channels:' $(OWN_DIR)/layout-channel.txt)"
 
+# FLAT TIMING
+# The top on the partitions' own netlists and parasitics, SS and FF in both
+# modes, with the skew at port registers; each planted fault must fail it.
+flat-timing-%: $(BUILD)/%/6_final.odb
+	bash tests/flat_timing/run $*
+
+flat-timing-faults: $(BUILD)/rxe_cluster/6_final.odb
+	bash tests/flat_timing/run rxe_cluster --faults
+
 # The project's own scripts on the finished levels; each runs to its end and
 # the target fails if any of them failed.
-OWN_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) targets-$(level) layout-$(level)) layout-faults reset-xsim
+OWN_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) targets-$(level) layout-$(level)) layout-faults \
+  flat-timing-rxe_cluster flat-timing-faults reset-xsim
 
 own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -320,4 +333,4 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-.PHONY: signoff own-checks layout-faults
+.PHONY: signoff own-checks layout-faults flat-timing-faults

@@ -33,10 +33,6 @@ proc append_report {text} {
   close $handle
 }
 
-proc ps {seconds} {
-  return [format %.1f [sta::time_sta_ui $seconds]]
-}
-
 proc examples {names} {
   if {![llength $names]} {
     return ""
@@ -125,6 +121,8 @@ proc main {} {
     }
   }
   set sdc_file [setting SDC_DIR $root/flow/sdc]/[expr {$mode eq "func" ? "$level.sdc" : "${level}_shift.sdc"}]
+  note "level $level, mode $mode, corner $corner"
+  note "constraints $sdc_file"
   set settings_file $root/flow/levels/$level.tcl
   if {[info exists ::env(PARTITIONS)]} {
     set partitions $::env(PARTITIONS)
@@ -153,8 +151,6 @@ proc main {} {
       error "$file is missing"
     }
   }
-  note "level $level, mode $mode, corner $corner"
-  note "constraints $sdc_file"
 
   # LIBRARIES
   # The kit's libraries put timing groups on some output pins and repeat a
@@ -206,12 +202,13 @@ proc main {} {
 
   # Planted faults go on the last copy of the partition with the most copies.
   set victim {}
+  set most 0
   dict for {partition names} $copies {
-    if {$victim eq {} || [llength $names] > [llength [dict get $copies [lindex $victim 0]]]} {
-      set victim [list $partition [lindex $names end]]
+    if {[llength $names] > $most} {
+      set most [llength $names]
+      set victim [lindex $names end]
     }
   }
-  set victim [lindex $victim 1]
   if {$victim eq {} && [llength $planted]} {
     error "no partition copy to plant $planted in"
   }
@@ -320,9 +317,12 @@ proc main {} {
     } elseif {[regexp {^Found (\d+) partially unannotated} $line -> partial]} {
       set listing partial
     } elseif {$listing eq "unannotated" && [regexp {^ (\S+)$} $line -> name]} {
-      # Dummy clock loads leave their outputs open, so no net is there to annotate.
-      set net [get_nets -quiet -of_objects [get_pins $name]]
-      if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] < 2} {
+      # Dummy clock loads and unused port bits drive nothing, so there is no net to annotate.
+      set driver [get_pins -quiet $name]
+      if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+      }
+      if {$driver ne "" && [llength [get_fanout -from $driver -pin_levels 1 -flat -trace_arcs all]] < 2} {
         incr open_drivers
       } else {
         incr unannotated

@@ -52,8 +52,11 @@ set level_hold_area_cap 0.08
 # ROUTING
 # Cell pins and rails sit on M1, signal routes run from M2 up to the supply pin layer.
 set level_route_layers {M2 M7}
-set level_adjustment_gain 2.0
-set level_adjustment_range {0.15 0.60}
+# The top's route estimate is crowded only where the four context ports meet
+# the store's pin edge, while its layers are 1 to 20% used overall, so it
+# keeps back half the share that the partitions do.
+set level_adjustment_gain 1.0
+set level_adjustment_range {0.10 0.30}
 set level_channel_adjustment 0.60
 set level_route_iterations 64
 set level_route_setup_miss 30.0  ;# ps below zero that the routers may still close

@@ -10,9 +10,27 @@ set_level_layers
 # The test pins are constant in both modes, so repair skips them under case
 # analysis and their fanout to every clock gate keeps a slow edge. The case
 # analysis comes back with the SDC after the tree.
+#
+# A clock gate that sources a generated clock is kept out of this repair:
+# without the test pin's case analysis it cloned the divider's gate, and the
+# clone's registers were then clocked by core_clk.
 estimate_parasitics -placement
+set generated_nets {}
+foreach clock [all_clocks] {
+  if {[get_property $clock is_generated]} {
+    foreach source [get_property $clock sources] {
+      lappend generated_nets [get_nets -of_objects $source]
+    }
+  }
+}
+foreach net $generated_nets {
+  set_dont_touch $net
+}
 unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $level_slew_margin -cap_margin $level_cap_margin
+foreach net $generated_nets {
+  unset_dont_touch $net
+}
 
 # SRAM CLOCK PINS
 # The tree builder puts macros on a tree of their own, which clocks them ahead

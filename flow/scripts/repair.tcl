@@ -8,22 +8,30 @@ foreach scene [dict keys $timing_corners] {
   read_spef -corner $scene $build_dir/5_2_route.spef
 }
 
-# DECISION
+# ROUNDS
 # Detailed routing moves slew and hold away from the global-route estimates
-# that the route stage repaired on. A layout that misses the SDC's slew limit,
-# or keeps less than half the hold margin, gets one round of repair on its
-# extracted parasitics, and the nets that it touched are routed again.
+# that the route stage repaired on. While the extracted layout misses the
+# SDC's slew limit, or keeps less than half the hold margin, a round of
+# repair runs on its parasitics and the nets that it touched are routed
+# again, up to three rounds. A rerouted net can detour, so one round left
+# four slew misses in the store.
+file delete -force $build_dir/5_3_repair.odb.partial
 set summary_file $reports_dir/repair_summary.txt
 set summary [open $summary_file w]
-lassign [corner_slack fast min] routed_hold
-set slew_misses [expr {[count_violators -max_slew -scenes slow] + [count_violators -max_slew -scenes fast]}]
-puts $summary [format "%-34s %.1f ps" "hold worst slack (FF), routed" $routed_hold]
-puts $summary [format "%-34s %d" "max transition violations, routed" $slew_misses]
-set needed [expr {$slew_misses > 0 || $routed_hold < $level_hold_margin / 2.0}]
-puts $summary [format "%-34s %s" "repair round" [expr {$needed ? "run" : "not needed"}]]
 close $summary
-
-if {$needed} {
+set spef $build_dir/5_2_route.spef
+define_process_corner -ext_model_index 0 X
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [corner_slack fast min] routed_hold
+  set slew_misses [expr {[count_violators -max_slew -scenes slow] + [count_violators -max_slew -scenes fast]}]
+  set needed [expr {$slew_misses > 0 || $routed_hold < $level_hold_margin / 2.0}]
+  set summary [open $summary_file a]
+  puts $summary [format "%-34s %.1f ps, %d slew misses, %s" "before round $round" $routed_hold $slew_misses \
+    [expr {$needed ? "repair" : "no repair needed"}]]
+  close $summary
+  if {!$needed} {
+    break
+  }
   set before [dict create]
   foreach inst [[block] getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -60,32 +68,35 @@ if {$needed} {
   }
 
   # ROUTING
-  utl::teeStringBegin
-  set failed [catch {global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt} message]
-  set text [utl::teeStringEnd]
-  if {$failed} {
-    error "incremental global route failed: $message"
+  if {[catch {global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt} message]} {
+    error "incremental global route failed in round $round: $message"
   }
   set drc_file $reports_dir/repair_drc.rpt
   detailed_route -output_drc $drc_file -droute_end_iter $level_route_iterations -verbose 1
   set violations [regexp -all {violation type} [exec cat $drc_file]]
   set summary [open $summary_file a]
-  puts $summary [format "%-34s %d" "nets routed again" [dict size $touched]]
-  puts $summary [format "%-34s %d" "router DRC violations" $violations]
+  puts $summary [format "%-34s %d nets routed again, %d router violations" "round $round" [dict size $touched] $violations]
   close $summary
   check_antennas -report_file $reports_dir/repair_antennas.txt
+
+  # The round's database is kept before extraction, which drops the router's patches.
+  write_checkpoint $build_dir/5_3_repair.odb.partial
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef $build_dir/5_3_repair_$round.spef
+  write_spef $spef
+  foreach scene [dict keys $timing_corners] {
+    read_spef -corner $scene $spef
+  }
 }
 
-# The database is written before extraction, which drops the router's patches.
-write_checkpoint $build_dir/5_3_repair.odb.partial
+# OUTPUTS
+# Without a round the routed database passes through unchanged.
+if {![file exists $build_dir/5_3_repair.odb.partial]} {
+  write_checkpoint $build_dir/5_3_repair.odb.partial
+}
+file copy -force $spef $build_dir/5_3_repair.spef
 
 # REPORTS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_repair.spef
-foreach scene [dict keys $timing_corners] {
-  read_spef -corner $scene $build_dir/5_3_repair.spef
-}
 timing_summary $reports_dir/repair_timing.txt repair
 set report [open $reports_dir/repair_timing.txt a]
 puts $report [exec cat $summary_file]
