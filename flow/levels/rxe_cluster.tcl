@@ -38,7 +38,11 @@ set level_clock_wire_layer M5
 set level_clock_layers {M4 M7}
 
 # Clock gates hung on the built tree rather than balanced by the tree builder
-set level_late_gates {u_clock_divider.u_gate.u_cell}
+set level_late_gates {*u_clock_divider.u_gate.u_cell *u_dispatcher.*u_gate.u_cell}
+
+# The H-tree's upper buffers stand where the band leaves room, up to 110 um
+# from their leaves, so clock wires are buffered after the tree.
+set level_clock_max_wire 45
 
 # TIMING REPAIR
 # Data nets are repaired 20% below the SDC's 100 ps, and hold 10 ps beyond the
@@ -202,25 +206,45 @@ proc cut_rows_at {notch_x notch_y} {
   }
 }
 
-# Ingress on the west edge, the match link on the north edge west of the
-# notch, and the rest on the south edge
+# Ingress on the west edge, in the band's span. The match link on the north
+# edge above the merge channel, since the lanes beside it leave no room for
+# buffers on a longer wire. The clock, the test pins and the scan ports at
+# the foot of the channels between the bottom row's partitions, for the same
+# reason, and the rest on the south edge.
 proc level_pins {} {
-  global level_notch
   set ingress {}
   set match {}
+  set west_channel {}
+  set east_channel {}
   set south {}
   foreach name [signal_port_names] {
     if {[string match in_* $name]} {
       lappend ingress $name
     } elseif {[string match match_* $name]} {
       lappend match $name
+    } elseif {$name in {core_clk test_mode scan_en}} {
+      lappend west_channel $name
+    } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
+      if {$chain < 6} {
+        lappend west_channel $name
+      } else {
+        lappend east_channel $name
+      }
     } else {
       lappend south $name
     }
   }
-  set notch_x [lindex $level_notch 0]
-  set_io_pin_constraint -region left:* -pin_names $ingress
-  set_io_pin_constraint -region top:0-[expr {$notch_x - 2}] -pin_names $match
+  set lane0 [[lane_instance 0] getBBox]
+  set lane1 [[lane_instance 1] getBBox]
+  set lane2 [[lane_instance 2] getBBox]
+  set lane3 [[lane_instance 3] getBBox]
+  set store [[lindex [insts_of_master rxe_context_store] 0] getBBox]
+  set band_bottom [dbu_to_um [$store yMax]]
+  set band_top [dbu_to_um [$lane0 yMin]]
+  set_io_pin_constraint -region left:[expr {$band_bottom + 1}]-[expr {$band_top - 1}] -pin_names $ingress
+  set_io_pin_constraint -region top:[dbu_to_um [$lane0 xMax]]-[dbu_to_um [$lane1 xMin]] -pin_names $match
+  set_io_pin_constraint -region bottom:[dbu_to_um [$lane2 xMax]]-[dbu_to_um [$store xMin]] -pin_names $west_channel
+  set_io_pin_constraint -region bottom:[dbu_to_um [$store xMax]]-[dbu_to_um [$lane3 xMin]] -pin_names $east_channel
   set_io_pin_constraint -region bottom:* -pin_names $south
   place_pins -ver_layers {M5 M3} -hor_layers {M4 M6} -min_distance 2 -min_distance_in_tracks \
     -corner_avoidance 2

@@ -43,23 +43,12 @@ foreach sram [insts_of_master $sram_name] {
   $pin disconnect
 }
 
-# DIVIDER GATE
-# The tree builder balances the divider's gate as a macro and put about 650 ps
-# of delay buffers ahead of it, so ctl_clk came 500 ps after core_clk. The
-# gate's clock pin is hung on the finished tree instead, one level above a leaf.
-set gate_clock_pins {}
-foreach name [expr {[info exists level_late_gates] ? $level_late_gates : {}}] {
-  set pin [[block] findITerm $name/CLK]
-  if {$pin eq "NULL"} {
-    error "no clock gate $name"
-  }
-  lappend gate_clock_pins $pin
-  $pin disconnect
-}
-
 # CLOCK TREE
 clock_tree_synthesis -root_buf $level_clock_root_buffer -buf_list $level_clock_buffers \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
+if {[info exists level_clock_max_wire]} {
+  repair_clock_nets -max_wire_length $level_clock_max_wire
+}
 detailed_placement
 
 proc box_center {box} {
@@ -136,7 +125,43 @@ foreach pin $sram_clock_pins {
 }
 detailed_placement
 
+# DIVIDER GATE
+# The tree builder balances the divider's gate like a macro and put about
+# 650 ps of delay buffers ahead of it, so ctl_clk came 500 ps after core_clk.
+# The gate's clock pin is moved to the built tree, one level above a leaf,
+# and the chain of buffers that fed it is removed. Taking the pin off before
+# the tree instead left the gate's registers without a clock. The tree
+# builder may clone the gate, so every copy is moved.
+set gate_clock_pins {}
+foreach pattern [expr {[info exists level_late_gates] ? $level_late_gates : {}}] {
+  set found 0
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend gate_clock_pins [$inst findITerm CLK]
+      incr found
+    }
+  }
+  if {$found == 0} {
+    error "no clock gate matches $pattern"
+  }
+}
 foreach pin $gate_clock_pins {
+  set chain_net [$pin getNet]
+  $pin disconnect
+
+  # Buffers left without a load, back to the first one that still has others
+  while {$chain_net ne "NULL" && [llength [$chain_net getITerms]] == 1} {
+    set driver [$chain_net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $chain_net
+    set chain_net $input_net
+  }
+
   lassign [box_center [$pin getBBox]] pin_x pin_y
   set best 1e18
   foreach inst $leaf_buffers {

@@ -2,8 +2,9 @@
 create_clock -name core_clk -period 1250 [get_ports core_clk]
 
 # The divider's clock gate passes every other core pulse, so ctl_clk rises on core edges 1 and 5
-# and falls on edge 2. Defined on the gate's output, it stays a branch of the core tree.
-create_generated_clock -name ctl_clk -source [get_ports core_clk] -edges {1 2 5} [get_pins {u_clock_divider.u_gate.u_cell/GCLK}]
+# and falls on edge 2. Defined on the gate's output, it stays a branch of the core tree. The tree
+# builder may clone the gate for far-apart registers, and every copy drives ctl_clk.
+create_generated_clock -name ctl_clk -source [get_ports core_clk] -edges {1 2 5} [get_pins {*u_clock_divider.u_gate.u_cell/GCLK}]
 
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 5 [all_clocks]
