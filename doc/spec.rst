@@ -788,27 +788,30 @@ RTL the scan outputs of the partitions are tied low.
 Floorplan
 ---------
 
-The top's outline is an L of about 370 um by 260 um. A notch of 40% of the
-width (148 um) and 35% of the height (91 um) in the northeast corner belongs to
+The top's outline is an L of about 365 um by 255 um. A notch of 40% of the
+width (146 um) and 35% of the height (89 um) in the northeast corner belongs to
 the packet buffer, and holds no cell, wire or grid of ours. The ingress enters
-on the west edge, the match link leaves on the north edge west of the notch,
-and AXI4-Lite, ``ctl_phase``, the resets, scan and the clock are on the south
-edge.
+on the west edge within the band's span, the match link leaves on the north
+edge above the merge channel, and AXI4-Lite, ``ctl_phase``, the resets, scan
+and the clock are on the south edge, at the feet of the two channels between
+the bottom row's partitions.
 
 ::
 
-          x=0          104  116         220                      370
-  y=260   +-------------+----+-----------+
+          x=0          103  115         218                      365
+  y=255   +-------------+----+-----------+
           |   lane 0    | mrg|  lane 1   |          notch
           |             |    |           |     (packet buffer)
-  y=169   |             |    |           +------------------------+
-  y=157   +-------------+----+-----------+------------------------+
-          |  dispatcher and scheduler band (top logic)            |
-  y=145   +-------------+---+---------------------+---+-----------+
+  y=166   |             |    |           +------------------------+
+  y=150   +-------------+----+-----------+------------------------+
+          |  dispatcher band: all of the top's own logic           |
+  y=128   +-------------+---+---------------------+---+-----------+
           |   lane 2    |   |    context store    |   |  lane 3   |
-          |             |   |                     |   |           |
-  y=20    +-------------+---+---------------------+---+-----------+
-  y=0     |   register block, clock divider, reset synchronizers  |
+  y=25    +-------------+   |                     |   +-----------+
+          |  (blocked)  |   |                     |   | (blocked) |
+  y=0     +-------------+---+---------------------+---+-----------+
+                          ^ clock, resets,          ^ AXI4-Lite,
+                            test, scan 0-5            scan 6-9
 
 - All four lane slots are the same size, since one hardened lane is placed
   four times. Lanes 2 and 3 are mirrored, so that every lane's pins face the

@@ -10,7 +10,10 @@ set level_signal_layers {M2 M7}
 set level_supply_pin_layer M7
 set level_notch_width 0.40
 set level_notch_height 0.35
-set level_south_band 20.0
+# No band along the south edge: its few registers (reset synchronizers,
+# divider, AXI4-Lite handshake) arrived 100 ps after the rest, at the end of
+# a tree stretched over the bottom row. Their pins stand at the channels' feet.
+set level_south_band 0.0
 
 # The dispatcher band carries the partitions' port nets along the die. At 12 um
 # the first global route estimate needed about 715 horizontal tracks at its
@@ -27,6 +30,10 @@ set level_channel 10.0
 # PLACEMENT
 set level_place_density 0.55
 set level_placement_options {}
+
+# A repair buffer on a wire across the store can stand 64 um from the nearest
+# row, beyond the legalizer's default window of 100 rows.
+set level_max_displacement {1500 300}
 set level_scan_chains 10
 
 # CLOCK TREE
@@ -38,7 +45,8 @@ set level_clock_wire_layer M5
 set level_clock_layers {M4 M7}
 
 # Clock gates hung on the built tree rather than balanced by the tree builder
-set level_late_gates {*u_clock_divider.u_gate.u_cell *u_dispatcher.*u_gate.u_cell}
+set level_late_gates {*u_clock_divider.u_gate.u_cell}
+set level_balanced_gates {*u_dispatcher.*u_gate.u_cell}
 
 # The H-tree's upper buffers stand where the band leaves room, up to 110 um
 # from their leaves, so clock wires are buffered after the tree.
@@ -93,8 +101,7 @@ proc lane_instance {index} {
 # The outline is an L. Lanes 0 and 1 stand on the north edge with the match
 # merge between them, west of the notch. The dispatcher band runs below them,
 # and lanes 2 and 3 stand in the bottom row with the store between them,
-# all pins facing the band. The register block, the divider and the reset
-# synchronizers take the band along the south edge.
+# all pins facing the band. All of the top's own logic goes in the band.
 proc level_floorplan {} {
   global level_core_margin level_macro_halo level_notch_width level_notch_height
   global level_south_band level_dispatch_band level_merge_width level_channel site_name
@@ -158,6 +165,49 @@ proc level_floorplan {} {
   place_fixed [lane_instance 2] $core_lx $lane_y MX
   place_fixed [lindex [insts_of_master rxe_context_store] 0] $store_x [expr {$bottom_y + $bottom_height - $store_height}] R0
   place_fixed [lane_instance 3] [expr {$store_x + $store_width + $level_channel}] $lane_y R180
+  # The strips under lanes 2 and 3, which are shorter than the store, keep
+  # no rows, so that no cell lies far from the band.
+  set strips {}
+  foreach index {2 3} {
+    set box [[lane_instance $index] getBBox]
+    lappend strips [list [$box xMin] [$box xMax] [$box yMin]]
+  }
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set cuts {}
+    foreach strip $strips {
+      lassign $strip strip_x0 strip_x1 strip_top
+      if {[$box yMax] <= $strip_top} {
+        lappend cuts [list $strip_x0 $strip_x1]
+      }
+    }
+    if {[llength $cuts] == 0} {
+      continue
+    }
+    set site [$row getSite]
+    set name [$row getName]
+    lassign [$row getOrigin] x y
+    set orientation [$row getOrient]
+    set spacing [$row getSpacing]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set start $x
+    set part 0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cut_x0 cut_x1
+      set sites [expr {($cut_x0 - $start) / $spacing}]
+      if {$sites > 0} {
+        odb::dbRow_create [block] ${name}_$part $site $start $y $orientation HORIZONTAL $sites $spacing
+        incr part
+      }
+      set start [expr {$x + (($cut_x1 - $x + $spacing - 1) / $spacing) * $spacing}]
+    }
+    set sites [expr {($row_end - $start) / $spacing}]
+    if {$sites > 0} {
+      odb::dbRow_create [block] ${name}_$part $site $start $y $orientation HORIZONTAL $sites $spacing
+    }
+  }
+
   foreach inst [macro_insts] {
     $inst setPlacementStatus LOCKED
     set box [$inst getBBox]
@@ -208,30 +258,30 @@ proc cut_rows_at {notch_x notch_y} {
 
 # Ingress on the west edge, in the band's span. The match link on the north
 # edge above the merge channel, since the lanes beside it leave no room for
-# buffers on a longer wire. The clock, the test pins and the scan ports at
-# the foot of the channels between the bottom row's partitions, for the same
-# reason, and the rest on the south edge.
+# buffers on a longer wire. The south edge's ports stand at the feet of the
+# two channels between the bottom row's partitions, for the same reason: the
+# clock, resets, test and scan ports of lanes 0 to 2 at the west channel, and
+# AXI4-Lite with the rest of the scan ports at the east channel.
 proc level_pins {} {
   set ingress {}
   set match {}
   set west_channel {}
   set east_channel {}
-  set south {}
   foreach name [signal_port_names] {
     if {[string match in_* $name]} {
       lappend ingress $name
     } elseif {[string match match_* $name]} {
       lappend match $name
-    } elseif {$name in {core_clk test_mode scan_en}} {
-      lappend west_channel $name
     } elseif {[regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> direction chain]} {
       if {$chain < 6} {
         lappend west_channel $name
       } else {
         lappend east_channel $name
       }
+    } elseif {[string match cfg_* $name]} {
+      lappend east_channel $name
     } else {
-      lappend south $name
+      lappend west_channel $name
     }
   }
   set lane0 [[lane_instance 0] getBBox]
@@ -245,7 +295,6 @@ proc level_pins {} {
   set_io_pin_constraint -region top:[dbu_to_um [$lane0 xMax]]-[dbu_to_um [$lane1 xMin]] -pin_names $match
   set_io_pin_constraint -region bottom:[dbu_to_um [$lane2 xMax]]-[dbu_to_um [$store xMin]] -pin_names $west_channel
   set_io_pin_constraint -region bottom:[dbu_to_um [$store xMax]]-[dbu_to_um [$lane3 xMin]] -pin_names $east_channel
-  set_io_pin_constraint -region bottom:* -pin_names $south
   place_pins -ver_layers {M5 M3} -hor_layers {M4 M6} -min_distance 2 -min_distance_in_tracks \
     -corner_avoidance 2
 }

@@ -45,12 +45,12 @@ foreach sram [insts_of_master $sram_name] {
 
 # CLOCK TREE
 clock_tree_synthesis -root_buf $level_clock_root_buffer -buf_list $level_clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+  {*}[expr {[info exists level_cts_options] ? $level_cts_options : {}}]
 if {[info exists level_clock_max_wire]} {
   repair_clock_nets -max_wire_length $level_clock_max_wire
 }
-detailed_placement
-
+legalize
 proc box_center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
@@ -123,8 +123,7 @@ foreach pin $sram_clock_pins {
     [$nearest getName] [dbu_to_um $best]]
   incr index
 }
-detailed_placement
-
+legalize
 # DIVIDER GATE
 # The tree builder balances the divider's gate like a macro and put about
 # 650 ps of delay buffers ahead of it, so ctl_clk came 500 ps after core_clk.
@@ -184,11 +183,117 @@ foreach pin $gate_clock_pins {
   puts [format "%s/CLK on %s, above %s at %.1f um" [[$pin getInst] getName] [$feed getName] \
     [$nearest getName] [dbu_to_um $best]]
 }
-detailed_placement
-
+legalize
 # CONSTRAINTS AFTER THE TREE
 read_built_constraints
 estimate_parasitics -placement
+
+# GATED BRANCHES
+# The tree builder balances a clock gate with the macros' clock pins rather
+# than with the registers inside them, so the top's gated registers came
+# 110 to 150 ps ahead of its free-running ones. Each gate that
+# level_balanced_gates names gets buffers ahead of its clock pin, one a pass,
+# until its registers' mean arrival at SS is within half a buffer of the
+# free-running registers' mean.
+proc register_clock_pins {net} {
+  set pins {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      } elseif {[string match BUF* $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $pins
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$total / max(1, [llength $pins])}]
+}
+set balanced_gates {}
+foreach pattern [expr {[info exists level_balanced_gates] ? $level_balanced_gates : {}}] {
+  foreach inst [[block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend balanced_gates $inst
+    }
+  }
+}
+if {[llength $balanced_gates] > 0} {
+  set free_pins {}
+  foreach inst $leaf_buffers {
+    lappend free_pins {*}[register_clock_pins [[$inst findITerm Y] getNet]]
+  }
+  set gate_pins [dict create]
+  foreach gate $balanced_gates {
+    dict set gate_pins [$gate getName] [register_clock_pins [[$gate findITerm GCLK] getNet]]
+  }
+  set delay_master [[ord::get_db] findMaster [lindex $level_clock_buffers 0]]
+  set delay_step 0.0
+  set inserted 0
+  for {set pass 1} {$pass <= 12} {incr pass} {
+    set target [mean_arrival $free_pins]
+    set early {}
+    foreach gate $balanced_gates {
+      set gap [expr {$target - [mean_arrival [dict get $gate_pins [$gate getName]]]}]
+      if {$delay_step == 0.0 ? $gap > 10.0 : $gap > $delay_step / 2.0} {
+        lappend early $gate
+      }
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+    set before [mean_arrival [dict get $gate_pins [[lindex $early 0] getName]]]
+    foreach gate $early {
+      set clock_pin [$gate findITerm CLK]
+      set feed [$clock_pin getNet]
+      set buffer [odb::dbInst_create [block] $delay_master gate_delay_$inserted]
+      set net [odb::dbNet_create [block] gate_delay_$inserted]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $net
+      $clock_pin disconnect
+      $clock_pin connect $net
+      lassign [$gate getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr inserted
+    }
+    estimate_parasitics -placement
+    if {$delay_step == 0.0} {
+      set delay_step [expr {[mean_arrival [dict get $gate_pins [[lindex $early 0] getName]]] - $before}]
+      puts [format "gate delay buffer: %.1f ps" $delay_step]
+      if {$delay_step <= 0.0} {
+        error "a delay buffer ahead of a clock gate did not delay it"
+      }
+    }
+  }
+  legalize
+  estimate_parasitics -placement
+  set report [open $reports_dir/cts_gates.txt w]
+  puts $report [format "%-60s %8s %8s" gate "mean ps" "gap ps"]
+  set target [mean_arrival $free_pins]
+  puts $report [format "%-60s %8.1f" "free-running registers ([llength $free_pins])" $target]
+  foreach gate $balanced_gates {
+    set mean [mean_arrival [dict get $gate_pins [$gate getName]]]
+    puts $report [format "%-60s %8.1f %8.1f" [$gate getName] $mean [expr {$mean - $target}]]
+  }
+  puts $report "delay buffers inserted: $inserted"
+  close $report
+  puts [exec cat $reports_dir/cts_gates.txt]
+}
+
 clock_report $reports_dir/cts_clock_pre_repair.txt
 
 # TIMING REPAIR
@@ -196,7 +301,7 @@ clock_report $reports_dir/cts_clock_pre_repair.txt
 # area cap for hold buffers.
 repair_timing -setup -setup_margin $level_setup_margin
 repair_timing -hold -hold_margin $level_hold_margin -max_buffer_percent [hold_buffer_percent]
-detailed_placement
+legalize
 check_placement -verbose -report_file_name $reports_dir/cts_check_placement.rpt
 
 # CHECKS

@@ -31,7 +31,7 @@ foreach blockage [[block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose -report_file_name $reports_dir/check_placement.rpt
 

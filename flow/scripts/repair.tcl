@@ -41,7 +41,7 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $level_slew_margin -cap_margin $level_cap_margin
   repair_timing -hold -hold_margin $level_hold_margin -max_buffer_percent [hold_buffer_percent]
-  detailed_placement
+  legalize
   check_placement -verbose -report_file_name $reports_dir/repair_check_placement.rpt
 
   # TOUCHED NETS

@@ -111,14 +111,14 @@ for {set attempt 1} {1} {incr attempt} {
 estimate_parasitics -global_routing
 repair_design -slew_margin $level_slew_margin -cap_margin $level_cap_margin
 global_route -start_incremental
-detailed_placement
+legalize
 global_route_step "after design repair" -end_incremental -congestion_report_file $reports_dir/route_congestion.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $level_setup_margin
 repair_timing -hold -hold_margin $level_hold_margin -max_buffer_percent [hold_buffer_percent]
 global_route -start_incremental
-detailed_placement
+legalize
 global_route_step "after timing repair" -end_incremental -congestion_report_file $reports_dir/route_congestion.rpt
 check_placement -verbose -report_file_name $reports_dir/route_check_placement.rpt
 

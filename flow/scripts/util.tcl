@@ -223,6 +223,15 @@ proc check_supply_pins {} {
 }
 
 # PROGRESS
+# Legalization, with the level's own search window where it sets one
+proc legalize {} {
+  if {[info exists ::level_max_displacement]} {
+    detailed_placement -max_displacement $::level_max_displacement
+  } else {
+    detailed_placement
+  }
+}
+
 proc write_checkpoint {file} {
   write_db $file.tmp
   file rename -force $file.tmp $file
