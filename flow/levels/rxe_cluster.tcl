@@ -59,7 +59,11 @@ set level_slew_margin 20
 set level_cap_margin 10
 set level_setup_margin 20
 set level_hold_margin 10
-set level_hold_area_cap 0.08
+# The specification's 8% is not reached at the top: its first tree needed
+# about 4,000 hold buffers to get within 35 ps, mostly on scan paths between
+# neighbouring registers. The flow's cap is raised to let repair finish, and
+# the layout check holds the result to 8%.
+set level_hold_area_cap 0.12
 
 # ROUTING
 # Cell pins and rails sit on M1, signal routes run from M2 up to the supply pin layer.
@@ -260,8 +264,9 @@ proc cut_rows_at {notch_x notch_y} {
 # edge above the merge channel, since the lanes beside it leave no room for
 # buffers on a longer wire. The south edge's ports stand at the feet of the
 # two channels between the bottom row's partitions, for the same reason: the
-# clock, resets, test and scan ports of lanes 0 to 2 at the west channel, and
-# AXI4-Lite with the rest of the scan ports at the east channel.
+# resets, test and scan ports of lanes 0 to 2 at the west channel, and the
+# clock, ctl_phase, AXI4-Lite and the rest of the scan ports at the east
+# channel, below the control registers.
 proc level_pins {} {
   set ingress {}
   set match {}
@@ -278,7 +283,7 @@ proc level_pins {} {
       } else {
         lappend east_channel $name
       }
-    } elseif {[string match cfg_* $name]} {
+    } elseif {[string match cfg_* $name] || $name in {core_clk ctl_phase}} {
       lappend east_channel $name
     } else {
       lappend west_channel $name
@@ -297,4 +302,81 @@ proc level_pins {} {
   set_io_pin_constraint -region bottom:[dbu_to_um [$store xMax]]-[dbu_to_um [$lane3 xMin]] -pin_names $east_channel
   place_pins -ver_layers {M5 M3} -hor_layers {M4 M6} -min_distance 2 -min_distance_in_tracks \
     -corner_avoidance 2
+}
+
+# The control registers, on ctl_clk behind the divider's gate, are placed
+# before the rest in a block of the band above the east channel, next to
+# their AXI4-Lite pins and the clock pin, on every other row. Spread over the
+# band, their subtree's arrivals spanned 216 ps. A placement region with only
+# these registers in it made the global placer diverge (GPL-0304).
+proc level_before_placement {} {
+  set store [[lindex [insts_of_master rxe_context_store] 0] getBBox]
+  set lane3 [[lane_instance 3] getBBox]
+  set band_bottom [$store yMax]
+  set band_top [[[lane_instance 0] getBBox] yMin]
+  set channel_middle [expr {([$store xMax] + [$lane3 xMin]) / 2}]
+  set registers {}
+  foreach inst [[block] getInsts] {
+    if {[regexp {^u_(register_block|clock_divider)\.} [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  set registers [lsort -command compare_names $registers]
+  set rows {}
+  foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $band_bottom + [um 1] && [$box yMax] <= $band_top - [um 1]} {
+      lappend rows $row
+    }
+  }
+  set rows [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $rows]
+  set used_rows {}
+  for {set index 0} {$index < [llength $rows]} {incr index 2} {
+    lappend used_rows [lindex $rows $index]
+  }
+  set per_row [expr {int(ceil(double([llength $registers]) / [llength $used_rows]))}]
+  set pitch [um 2.16]
+  set site [[[lindex $used_rows 0] getSite] getWidth]
+  set start [expr {$channel_middle - ($per_row * $pitch) / 2}]
+  set start [expr {$start - $start % $site}]
+  set taken [dict create]
+  foreach inst [[block] getInsts] {
+    if {[$inst isFixed]} {
+      set box [$inst getBBox]
+      dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  set index 0
+  set shift 0
+  foreach inst $registers {
+    set row [lindex $used_rows [expr {$index / $per_row}]]
+    if {$index % $per_row == 0} {
+      set shift 0
+    }
+    set row_y [lindex [$row getOrigin] 1]
+    set width [[$inst getMaster] getWidth]
+    while 1 {
+      set x [expr {$start + ($index % $per_row) * $pitch + $shift}]
+      set x [expr {$x - ($x - [lindex [$row getOrigin] 0]) % $site}]
+      set clear 1
+      if {[dict exists $taken $row_y]} {
+        foreach span [dict get $taken $row_y] {
+          lassign $span x0 x1
+          if {$x < $x1 && $x + $width > $x0} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        break
+      }
+      incr shift $site
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+  puts [format "control registers: %d placed in %d rows of %d, from x %.1f um" [llength $registers] \
+    [llength $used_rows] $per_row [dbu_to_um $start]]
 }
