@@ -865,30 +865,55 @@ The sizes are redone from each level's synthesis, and the flow derives the
 lane and store slots from the placed abstracts. The first synthesis gave
 these outlines (runs P1 to P4):
 
-.. list-table:: Outlines from the first synthesis
+.. list-table:: Outlines at RTL freeze
    :header-rows: 1
 
    * - level
      - die (um)
-     - area (um2)
-     - utilization at placement
+     - die area (um2)
+     - utilization at global placement
    * - rxe_lane
      - 102.82 x 103.14
-     - 10,605
+     - 10,604
      - 53.1%
    * - rxe_context_store
      - 127.17 x 127.17
      - 16,172
      - 51.8%
    * - rxe_cluster
-     - 364.93 x 274.59, notch 146 x 96
-     - 100,206 (L: 86,190)
-     - 72.9% over the L
+     - 364.93 x 254.61, notch 145.96 x 89.10
+     - 92,915 (L: 79,910)
+     - 78.6% over the L
+
+The partitions' outlines follow from their starting utilization (52% and 50%,
+counted as cells, taps and macros over the core at global placement, with
+the row snapping that the core takes). The top's outline follows from the
+partitions and its channels:
+
+.. list-table:: The top's bands and channels
+   :header-rows: 1
+
+   * - space
+     - between
+     - width
+   * - merge channel
+     - lanes 0 and 1
+     - 12.00 um
+   * - west channel
+     - lane 2 and the store
+     - 10.00 um
+   * - east channel
+     - the store and lane 3
+     - 10.00 um
+   * - dispatcher band (marked band for top logic)
+     - the two rows
+     - 22.1 um
 
 The dispatcher band needed 715 routing tracks in the first top placement, so
-it is 22 um high rather than 12, and the top is 275 um high. The band is the
-marked band for top logic, and the plain channels between partitions stay
-within 12 um.
+it is 22 um high rather than 12. The top's first clock trees showed that
+registers in a band along the south edge arrive 100 ps after the rest, so the
+top has no such band and its south ports stand at the channels' feet. These
+outlines are the goal on ``die_area_um2`` for each level.
 
 Power
 -----

@@ -70,9 +70,10 @@ set level_hold_area_cap 0.12
 set level_route_layers {M2 M7}
 # The top's route estimate is crowded only where the four context ports meet
 # the store's pin edge, while its layers are 1 to 20% used overall, so it
-# keeps back half the share that the partitions do.
-set level_adjustment_gain 1.0
-set level_adjustment_range {0.10 0.30}
+# keeps back a quarter of the share that the partitions do. At half, the
+# first attempt still overflowed by 739 over the store's north edge.
+set level_adjustment_gain 0.5
+set level_adjustment_range {0.05 0.15}
 set level_channel_adjustment 0.60
 set level_route_iterations 64
 set level_route_setup_miss 30.0  ;# ps below zero that the routers may still close

@@ -62,6 +62,27 @@ proc route_overflow {text} {
   }
   return $overflow
 }
+
+# A partition pin inside a gcell that the partition's shapes fill leaves that
+# gcell no capacity, and the one net that reaches the pin counts as overflow
+# there. The detailed router reaches such pins from the side, so at a level
+# with partitions, overflow in gcells of no capacity is reported apart and
+# does not stop the stage.
+proc pin_gcell_overflow {report} {
+  if {[llength $::level_partitions] == 0} {
+    return 0
+  }
+  if {![file exists $report]} {
+    error "congestion report $report is missing"
+  }
+  set pin_overflow 0
+  foreach {line capacity overflow} [regexp -all -inline {comment: capacity:([0-9]+) usage:[0-9]+ overflow:([0-9]+)} [exec cat $report]] {
+    if {$capacity == 0} {
+      incr pin_overflow $overflow
+    }
+  }
+  return $pin_overflow
+}
 proc record_overflow {step overflow} {
   set total [expr {[dict exists $overflow Total] ? [dict get $overflow Total] : 0}]
   set report [open $::overflow_file a]
@@ -74,8 +95,9 @@ proc global_route_step {step args} {
   set failed [catch {global_route {*}$args} message]
   set text [utl::teeStringEnd]
   set total [record_overflow $step [route_overflow $text]]
-  if {$failed || $total > 0} {
-    error "global route overflows after $step ($total), see $::reports_dir/route_congestion.rpt: $message"
+  set pins [expr {$total > 0 ? [pin_gcell_overflow $::reports_dir/route_congestion.rpt] : 0}]
+  if {$failed || $total > $pins} {
+    error "global route overflows after $step ($total, $pins of it at partition pins), see $::reports_dir/route_congestion.rpt: $message"
   }
 }
 set congestion_iterations 20
@@ -94,7 +116,13 @@ for {set attempt 1} {1} {incr attempt} {
     -congestion_report_file $reports_dir/route_congestion.rpt
   set overflow [route_overflow [utl::teeStringEnd]]
   set total [record_overflow "global route, attempt $attempt" $overflow]
-  if {$total == 0} {
+  set pins [expr {$total > 0 ? [pin_gcell_overflow $reports_dir/route_congestion.rpt] : 0}]
+  if {$total == $pins} {
+    if {$pins > 0} {
+      set report [open $overflow_file a]
+      puts $report [format "%-28s %d" "  of it at partition pins" $pins]
+      close $report
+    }
     break
   }
   if {$attempt > $adjustment_retries} {
