@@ -69,11 +69,12 @@ set level_hold_area_cap 0.12
 # Cell pins and rails sit on M1, signal routes run from M2 up to the supply pin layer.
 set level_route_layers {M2 M7}
 # The top's route estimate is crowded only where the four context ports meet
-# the store's pin edge, while its layers are 1 to 20% used overall, so it
-# keeps back a quarter of the share that the partitions do. At half, the
-# first attempt still overflowed by 739 over the store's north edge.
-set level_adjustment_gain 0.5
-set level_adjustment_range {0.05 0.15}
+# the store's pin edge, while its layers are 2 to 22% used overall, so it
+# keeps back no tracks. With half and a quarter of the partitions' share the
+# first attempts overflowed by 739 and 213 over the store's north edge, and
+# with none only gcells at partition pins were left over.
+set level_adjustment_gain 0.0
+set level_adjustment_range {0.0 0.0}
 set level_channel_adjustment 0.60
 set level_route_iterations 64
 set level_route_setup_miss 30.0  ;# ps below zero that the routers may still close
