@@ -241,12 +241,16 @@ ci-early: $(BUILD)/rxe_lane/4_place.odb $(BUILD)/rxe_context_store/1_synth.v $(B
 
 .PHONY: ci ci-function ci-targets ci-early
 
-# Small placement pictures for runs/ (the committed copies are made by this target)
+# Small placement and final-layout pictures for runs/ (the committed copies are made by these targets)
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_place.odb)
 	@for level in $(LEVELS); do \
 	  $(RUN) $(BUILD)/$$level/logs/picture.log env $(call stage_env,$$level) PICTURE_DIR=runs/img \
 	    openroad -no_init -no_splash -exit $(SCRIPTS)/picture.tcl || exit 1; \
 	done
+
+picture-final-%: $(BUILD)/%/6_final.odb
+	@$(RUN) $(BUILD)/$*/logs/picture_final.log env $(call stage_env,$*) PICTURE_DIR=runs/img PICTURE_STAGE=final \
+	  openroad -no_init -no_splash -exit $(SCRIPTS)/picture.tcl
 .PHONY: pictures
 
 # Protocol models, outside CI (needs rumur)

@@ -71,15 +71,19 @@ exists only as a plan. Runs are named as in the run records.
      - serious
      - All lane slots are equal and sized from synthesis, and the top is
        about 370 um by 260 um.
-     - Top floorplan and placement with the placed abstracts, run P4;
-       the target check measures utilization at every level.
+     - Top floorplan and placement with the placed abstracts, run P4, and
+       with the routed partitions' abstracts, run P5; the target check
+       measures utilization at every level, over the real L at the top
+       (78.6%), and the layout check measures the top's channels (12, 10
+       and 10 um).
    * - R7
      - Two columns of four store banks are 168 um tall, above the store's
        136 um slot.
      - serious
      - The store is about 130 um by 125 um with four columns of two banks
        around two pin channels.
-     - Store floorplan and placement with its picture, run P2.
+     - Store floorplan and placement with its picture, run P2; routed to
+       GDS, run R3, and SIGNOFF PASS, run S3.
    * - R8
      - At SS an INVx1 reaches 75 ps at about 2.4 fF, so ordinary nets of
        fanout four fail the B0 transition limit, far more than 3% of the
@@ -88,8 +92,9 @@ exists only as a plan. Runs are named as in the run records.
      - The A0 flow repairs slew and hold with margins of our own, and A0 is
        signed off at the base figures within the 8% hold-buffer cap.
      - Count of nets between 75 and 100 ps and hold endpoints within 5 ps
-       in the first routed run of every level. Not run yet, since no level
-       is routed.
+       in every routed run: lane 19 and store 146 changes, within their 589
+       and 594, run R3 (the layout check counts them again on the final
+       databases). The top's count is in run T1.
    * - R9
      - The cell counts in the limits are twice the plan, so with the 1.5
        ratio a netlist three times the plan passes the size check.
@@ -119,7 +124,9 @@ exists only as a plan. Runs are named as in the run records.
        reset flops after it are on them.
      - The target check in CI traces every chain of the placed lane and
        finds no synchronizer stage on it. The scan-shift simulation passes
-       every chain of every level, run V1.
+       every chain of every level, run V1, and of the partitions' final
+       netlists, run V2. The crossings check passes on the partitions'
+       final netlists, runs S2 and S3.
    * - R13
      - State, four counters and the error flag are 51 bits, not 57.
      - minor
@@ -168,8 +175,8 @@ exists only as a plan. Runs are named as in the run records.
      - serious
      - Assertion is synchronized as well as release, and in_tready falls in
        the cycle in which the dispatcher enters reset.
-     - Bench run ``core_reset`` passes, run B1. The crossings check needs
-       a final netlist and is not run yet.
+     - Bench run ``core_reset`` passes, run B1. The crossings check on the
+       top's final netlist is not run yet (run T1).
    * - C5
      - A context read is in progress when the core is reset. The store drops
        the request, and the register block waits for ever.

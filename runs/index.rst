@@ -109,3 +109,83 @@ placement. The records below the table give the cause and fix of each.
      - 0 (stock rules aside)
      - 2,991
      - :doc:`s1_lane_signoff`
+   * - P5
+     - rxe_cluster
+     - global placement (four abstracts and placements compared)
+     - +49.5
+     - 0
+     - not run
+     - 3,169 (21,320 in P4)
+     - not run
+     - 3,376
+     - :doc:`p5_top_abstracts`
+   * - C1
+     - rxe_cluster
+     - clock tree
+     - +1,232 (flow's first group, see record)
+     - 0
+     - +9.6 (FF)
+     - 4,652 (estimate after placement)
+     - not run
+     - 3,988
+     - :doc:`c1_top_clock_tree`
+   * - R3
+     - rxe_lane
+     - GDS, with repair after routing
+     - +77.9 (FF +230)
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 3,035
+     - :doc:`r3_partition_repair`
+   * - R3
+     - rxe_context_store
+     - GDS, with repair after routing
+     - +9.6 (FF +296)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - 0
+     - 2,892
+     - :doc:`r3_partition_repair`
+   * - S2
+     - rxe_lane
+     - whole sign-off, SIGNOFF PASS
+     - +75.3
+     - 0
+     - +9.2
+     - 0
+     - 0 (stock rules aside)
+     - 3,000
+     - :doc:`r3_partition_repair`
+   * - S3
+     - rxe_context_store
+     - whole sign-off, SIGNOFF PASS
+     - +9.6
+     - 0
+     - +5.9
+     - 0
+     - 0 (stock rules aside)
+     - 2,818
+     - :doc:`r3_partition_repair`
+   * - V2
+     - partitions
+     - own checks on the final layouts
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`v2_own_checks_final`
+   * - F1
+     - partitions
+     - clean checkout to GDS and SIGNOFF PASS, 4,215 s
+     - +75.3, +9.6
+     - 0
+     - +9.2, +5.9
+     - 0
+     - 0
+     - 3,000, 2,818
+     - :doc:`f1_clean_checkout`

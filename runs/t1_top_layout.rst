@@ -1,0 +1,65 @@
+T1: the top's first layout pass
+===============================
+
+The top was built from the partitions' routed views of run R3, with the
+abstracts of run P5 and the clock-tree handling of run C1.
+
+Floorplan and placement
+-----------------------
+
+The south band is gone, so the die is 364.93 um by 254.61 um with a notch of
+145.96 um by 89.10 um (L: 79,910 um2). The rows under lanes 2 and 3 are cut,
+the south edge's ports stand at the feet of the two channels, and the 228
+control registers (and the divider) are placed before the rest in a block
+above the east channel, next to their AXI4-Lite pins and the clock pin.
+
+A repair buffer on a wire across the store stood 64 um from the nearest row,
+beyond the legalizer's default window, and stopped the first placement:
+
+::
+
+  [INFO DPL-0035]  wire16900
+  [ERROR DPL-0036] Detailed placement failed.
+
+The top legalizes with a window of its own (``level_max_displacement``).
+Placement then gave -5.8 ps of setup at SS with ideal clocks, 78.6%
+utilization over the L, and a route estimate of 4,652.
+
+Clock tree
+----------
+
+After the tree and the gate balancing of run C1, the top's own free-running
+registers arrive between 583 and 625 ps at SS in nine cases out of ten, and
+each gated branch's mean lies within 12 ps of theirs. Hold repair needed
+4,719 buffers (8.63% of cell area) to leave +9.6 ps at FF, above the
+specification's 8%:
+
+::
+
+  setup worst slack (SS)             1232.7 ps
+  hold worst slack (FF)              9.6 ps
+  max transition violations (SS)     96
+  hold buffers                       4719, 344.0 um2, 8.63% of cell area
+
+The setup line is the flow's first path group (the reset bound), since no
+path violated; see the note in the README. The 96 transition misses are on
+the AXI4-Lite read data and match outputs, on wires down the channels and
+over the lanes, and are left to the repair on global routes.
+
+Global route
+------------
+
+With the partitions' share of tracks kept back (gain 2), then half and a
+quarter of it, the first attempts overflowed by 2,535, 917 and 213 outside
+the partition pins, all over the store's north edge. With no tracks kept
+back:
+
+::
+
+  global route, attempt 1      157
+    of it                      52 in the congestion report, all in gcells of no capacity at partition pins
+
+Those gcells hold a partition pin inside the partition's own shapes, and
+their overflow does not fall with any adjustment. The route stage now judges
+the congestion report (``flow/scripts/route.tcl``) and goes on when only such
+gcells overflow.
