@@ -68,7 +68,8 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 
   # ROUTING
-  if {[catch {global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt} message]} {
+  set options [expr {[info exists level_congestion_iterations] ? [list -congestion_iterations $level_congestion_iterations] : {}}]
+  if {[catch {global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt {*}$options} message]} {
     error "incremental global route failed in round $round: $message"
   }
   set drc_file $reports_dir/repair_drc.rpt

@@ -94,9 +94,19 @@ proc record_overflow {step overflow} {
   close $report
   return $total
 }
+# Where a level sets its own count of congestion iterations, the incremental
+# routes take it too: at the top, the overflow at partition pins never falls,
+# and the default count took half an hour, on one thread, each time.
+proc incremental_options {} {
+  if {[info exists ::level_congestion_iterations]} {
+    return [list -congestion_iterations $::level_congestion_iterations]
+  }
+  return {}
+}
+
 proc global_route_step {step args} {
   utl::teeStringBegin
-  set failed [catch {global_route {*}$args} message]
+  set failed [catch {global_route {*}$args {*}[incremental_options]} message]
   set text [utl::teeStringEnd]
   set total [record_overflow $step [route_overflow $text]]
   lassign [expr {$total > 0 ? [pin_gcell_overflow $::reports_dir/route_congestion.rpt] : {0 0}}] pins other
@@ -104,7 +114,7 @@ proc global_route_step {step args} {
     error "global route overflows after $step ($total, $other of it outside partition pins), see $::reports_dir/route_congestion.rpt: $message"
   }
 }
-set congestion_iterations 20
+set congestion_iterations [expr {[info exists level_congestion_iterations] ? $level_congestion_iterations : 20}]
 set adjustment_step 0.10
 set adjustment_retries 4
 file delete $overflow_file
