@@ -68,7 +68,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 
   # ROUTING
-  set options [expr {[info exists level_congestion_iterations] ? [list -congestion_iterations $level_congestion_iterations] : {}}]
+  set options [expr {[info exists level_congestion_iterations] ? [list -allow_congestion -congestion_iterations $level_congestion_iterations] : {}}]
   if {[catch {global_route -end_incremental -congestion_report_file $reports_dir/repair_congestion.rpt {*}$options} message]} {
     error "incremental global route failed in round $round: $message"
   }

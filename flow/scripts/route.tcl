@@ -96,10 +96,12 @@ proc record_overflow {step overflow} {
 }
 # Where a level sets its own count of congestion iterations, the incremental
 # routes take it too: at the top, the overflow at partition pins never falls,
-# and the default count took half an hour, on one thread, each time.
+# and the default count took half an hour, on one thread, each time. They
+# also allow congestion there (else GRT-0232), and the congestion report
+# decides as for the first route.
 proc incremental_options {} {
   if {[info exists ::level_congestion_iterations]} {
-    return [list -congestion_iterations $::level_congestion_iterations]
+    return [list -allow_congestion -congestion_iterations $::level_congestion_iterations]
   }
   return {}
 }
