@@ -189,3 +189,13 @@ placement. The records below the table give the cause and fix of each.
      - 0
      - 3,000, 2,818
      - :doc:`f1_clean_checkout`
+   * - T1
+     - rxe_cluster
+     - global route with repair; detailed route stopped at pin access (DRT-0073)
+     - 0 violating paths (SS)
+     - 0
+     - +8.6 (FF)
+     - 367 (pin gcells only)
+     - not run
+     - 4,049
+     - :doc:`t1_top_layout`

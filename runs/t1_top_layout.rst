@@ -63,3 +63,43 @@ Those gcells hold a partition pin inside the partition's own shapes, and
 their overflow does not fall with any adjustment. The route stage now judges
 the congestion report (``flow/scripts/route.tcl``) and goes on when only such
 gcells overflow.
+
+With five congestion iterations (the pin overflow never falls, and twenty
+took twenty minutes on one thread), the first attempt left 291 and the second
+367, all of it in pin gcells by the congestion report (187). The incremental
+routes after repair first stopped on GRT-0232 and now allow congestion at the
+top, judged by the same report.
+
+Repair on global routes
+-----------------------
+
+::
+
+  after design repair          0
+  after timing repair          0
+
+  setup worst slack (SS)             1232.9 ps   (first path group, no path violates)
+  hold worst slack (SS)              11.7 ps
+  hold worst slack (FF)              8.6 ps
+  max transition violations (SS)     51
+  hold buffers                       4867, 354.9 um2, 8.76% of cell area
+
+Detailed route
+--------------
+
+Detailed routing stopped in its pin access, on five partition pins:
+
+::
+
+  [ERROR DRT-0073] No access point for g_lane\[1\].u_lane/core_clk (rxe_lane).
+  [ERROR DRT-0073] No access point for g_lane\[3\].u_lane/core_clk (rxe_lane).
+  [ERROR DRT-0073] No access point for u_context_store/core_clk (rxe_context_store).
+  [ERROR DRT-0073] No access point for g_lane\[2\].u_lane/seg_write_data[28] (rxe_lane).
+  [ERROR DRT-0073] No access point for g_lane\[0\].u_lane/seg_write_data[28] (rxe_lane).
+
+The two mirrored lanes fail at the clock pin and the two others at one data
+pin, so the cause is in where these pins land against the top's own shapes
+(its power straps or the abstract's shapes beside the pin), not in the pins
+themselves. It was not found in this pass. Not reached: detailed routing,
+the repair after routing, finishing, the GDS, the top's whole sign-off run,
+flat timing on the real top, and the top's layout and scan-shift checks.
