@@ -98,8 +98,11 @@ Detailed routing stopped in its pin access, on five partition pins:
   [ERROR DRT-0073] No access point for g_lane\[0\].u_lane/seg_write_data[28] (rxe_lane).
 
 The two mirrored lanes fail at the clock pin and the two others at one data
-pin, so the cause is in where these pins land against the top's own shapes
-(its power straps or the abstract's shapes beside the pin), not in the pins
-themselves. It was not found in this pass. Not reached: detailed routing,
+pin. No top power shape lies within 0.3 um of the failing clock pins. The
+lane's M3 pins are 18 nm by 37 nm with their left edges on its 36 nm track
+grid, and the lane is 2,856 tracks wide, so in a mirrored lane every M3 pin
+stands half a track off the top's grid (lane 1's clock pin at x = 200.910 um).
+Why only the clock pin fails there, and what stops the store's clock pin and
+the data pin of lanes 0 and 2, was not found in this pass. Not reached: detailed routing,
 the repair after routing, finishing, the GDS, the top's whole sign-off run,
 flat timing on the real top, and the top's layout and scan-shift checks.

@@ -33,7 +33,7 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 
 ## RTL freeze
 
-RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The first full layout pass called for no RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
+RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of this first layout pass called for no RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
 
 ## Open items
 
