@@ -76,7 +76,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-A clean clone passes it in about 15 minutes. It runs `signoff run --only lock,design,bench,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
+A clean clone passes it in about 16 minutes. It runs `signoff run --only lock,design,bench,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
 
 Other targets:
 
