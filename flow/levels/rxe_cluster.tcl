@@ -73,9 +73,9 @@ set level_route_layers {M2 M7}
 # keeps back no tracks. With half and a quarter of the partitions' share the
 # first attempts overflowed by 739 and 213 over the store's north edge, and
 # with none only gcells at partition pins were left over.
-# The overflow at partition pins never falls, so a few congestion iterations
-# do what twenty did.
-set level_congestion_iterations 5
+# The overflow at partition pins never falls, so fewer congestion iterations
+# than the partitions' twenty serve. Five left one gcell over by a track.
+set level_congestion_iterations 12
 set level_adjustment_gain 0.0
 set level_adjustment_range {0.0 0.0}
 set level_channel_adjustment 0.60

@@ -38,7 +38,10 @@ replace_if_changed $view_dir/${level}_$corner.lib
 # layers. With every layer covered the top's first route estimate overflowed
 # by 21k at the pin edges, and by 24k with only a 2 um strip along the pins
 # left open; with the shapes alone it overflowed by 3k.
+# Shapes are not bloated either: bloated, the pins' own stubs merged into one
+# strip along the pin edge that covered most of each pin, and the top's router
+# found no access point on five of them (DRT-0073).
 if {$corner eq "SS"} {
-  write_abstract_lef $view_dir/$level.lef.tmp
+  write_abstract_lef -bloat_factor 0 $view_dir/$level.lef.tmp
   replace_if_changed $view_dir/$level.lef
 }
