@@ -106,3 +106,29 @@ Why only the clock pin fails there, and what stops the store's clock pin and
 the data pin of lanes 0 and 2, was not found in this pass. Not reached: detailed routing,
 the repair after routing, finishing, the GDS, the top's whole sign-off run,
 flat timing on the real top, and the top's layout and scan-shift checks.
+
+Abstracts without bloat
+-----------------------
+
+``write_abstract_lef`` bloats shapes by default, and the stubs of
+neighbouring pins merged into one M3 rectangle along the lane's pin edge
+(``RECT 45.216 0.012 88.002 0.187``, 43 um long) that covered most of each
+pin, and into similar rectangles at the store's clock pin. The views are now
+written with ``-bloat_factor 0`` (``flow/scripts/views.tcl``), which left the
+partitions' own figures unchanged and the top's placement and tree as before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bloated abstract
+     - abstract without bloat
+   * - route estimate after placement
+     - 4,652
+     - 2,174
+   * - global route, overflow outside pin gcells
+     - 0 (after two attempts)
+     - one gcell over by one track, with five congestion iterations
+   * - overflow in pin gcells (congestion report)
+     - 187
+     - 39
