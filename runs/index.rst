@@ -194,8 +194,8 @@ placement. The records below the table give the cause and fix of each.
      - global route with repair; detailed route stopped at pin access (DRT-0073)
      - 0 violating paths (SS)
      - 0
-     - +8.6 (FF)
-     - 367 (pin gcells only)
+     - +9.5 (FF)
+     - 61 (pin gcells only)
      - not run
      - 4,049
      - :doc:`t1_top_layout`

@@ -131,4 +131,23 @@ partitions' own figures unchanged and the top's placement and tree as before:
      - one gcell over by one track, with five congestion iterations
    * - overflow in pin gcells (congestion report)
      - 187
-     - 39
+     - 39, and 16 with twelve iterations
+
+With twelve congestion iterations the global route left overflow only in
+pin gcells, the repairs on global routes held (setup: no violating path at
+SS; hold +12.0 ps at SS and +9.5 ps at FF; 62 transition misses at SS left
+for the repair after routing; hold buffers 8.87%), and detailed routing
+stopped again in its pin access, on five pins:
+
+::
+
+  [ERROR DRT-0073] No access point for g_lane\[1\].u_lane/core_clk (rxe_lane).
+  [ERROR DRT-0073] No access point for g_lane\[3\].u_lane/core_clk (rxe_lane).
+  [ERROR DRT-0073] No access point for u_context_store/core_reset (rxe_context_store).
+  [ERROR DRT-0073] No access point for g_lane\[0\].u_lane/seg_write_data[30] (rxe_lane).
+  [ERROR DRT-0073] No access point for g_lane\[2\].u_lane/seg_write_data[30] (rxe_lane).
+
+The mirrored lanes' clock pins fail with either abstract, which fits the
+half-track offset above; the other three moved to neighbouring pins, so they
+depend on what stands around a pin rather than on the pin. The abstract
+without bloat is kept, since it frees the pin edges and halves the estimate.

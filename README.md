@@ -18,7 +18,7 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC | |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
 | max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off) | S2, S3 |
-| hold buffers | at most 8% of cell area (10% for B0) | lane 6.19%, store 7.40%; top 8.76% after repair on global routes (miss) | R3, T1 |
+| hold buffers | at most 8% of cell area (10% for B0) | lane 6.19%, store 7.40%; top 8.87% after repair on global routes (miss) | R3, T1 |
 | B0 pre-count | 3% of instances | lane 19 of 589, store 146 of 594 changes | R3 |
 | SLVT cells | at most 25% | lane 3.71%, store 5.06% of cells | R3 |
 | starting utilization | lane 52%, store 50% | lane 53.1%, store 51.8%; top 78.6% over its L | P1, P2, P5 |
@@ -37,8 +37,8 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 
 ## Open items
 
-- The top's detailed route stops at pin access (DRT-0073) on the clock pins of lanes 1 and 3 and of the store, and on `seg_write_data[28]` of lanes 0 and 2. The top's GDS, its whole sign-off run in both modes, flat timing on the real top, and the top's layout and scan-shift checks follow from it. `signoff/pending` has no row, since no sign-off run of the top has judged a layout yet.
-- The top needs more than the specification's 8% of hold buffers (8.76% after repair on global routes), mostly on scan paths between neighbouring registers whose leaves differ in latency. The flow's cap at the top is 12% for this pass, and the layout check fails it at 8%.
+- The top's detailed route stops at pin access (DRT-0073) on five partition pins: the clock pins of the mirrored lanes 1 and 3, whose M3 pins stand half a track off the top's grid, and one pin each of the store and of lanes 0 and 2, which move with the abstract's shapes. The top's GDS, its whole sign-off run in both modes, flat timing on the real top, and the top's layout and scan-shift checks follow from it. `signoff/pending` has no row, since no sign-off run of the top has judged a layout yet.
+- The top needs more than the specification's 8% of hold buffers (8.87% after repair on global routes), mostly on scan paths between neighbouring registers whose leaves differ in latency. The flow's cap at the top is 12% for this pass, and the layout check fails it at 8%.
 - The top's first routes pass over the store's upper rows, where the abstract leaves free tracks; sign-off extracts the layout flat, but the store's own timing views do not see that coupling.
 - `make signoff` from a clean checkout ran through both partitions and their sign-off (run F1); its top part was not reached in this session.
 - The flow's reported worst slack is the first path group's worst path when no path violates (at the top, the reset bound's 1,232 ps). Sign-off's figures are the ones that count.
