@@ -197,5 +197,5 @@ placement. The records below the table give the cause and fix of each.
      - +9.5 (FF)
      - 61 (pin gcells only)
      - not run
-     - 4,049
+     - 4,054
      - :doc:`t1_top_layout`
