@@ -275,14 +275,20 @@ scan-shift-%:
 RECORD ?=
 OWN_DIR := $(BUILD)/own
 
+# A level whose sign-off run fails does not stop the others or the own
+# checks; the target fails at the end and names every step that failed.
 signoff:
+	@mkdir -p $(BUILD)
 	@date +%s > $(BUILD)/signoff.start
-	@$(MAKE) -j 2 rxe_lane-finish rxe_context_store-finish
-	@$(MAKE) -j 2 signoff-rxe_lane signoff-rxe_context_store
-	@$(MAKE) rxe_cluster-finish
-	@$(MAKE) signoff-rxe_cluster
-	@$(MAKE) own-checks
-	@echo "signoff: done in $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.start) )) s"
+	@failed=""; \
+	$(MAKE) -j 2 rxe_lane-finish rxe_context_store-finish || failed="$$failed partitions-finish"; \
+	$(MAKE) -k -j 2 signoff-rxe_lane signoff-rxe_context_store || failed="$$failed partition-signoff"; \
+	if $(MAKE) rxe_cluster-finish; then \
+	  $(MAKE) signoff-rxe_cluster || failed="$$failed signoff-rxe_cluster"; \
+	else failed="$$failed rxe_cluster-finish"; fi; \
+	$(MAKE) own-checks || failed="$$failed own-checks"; \
+	echo "signoff: done in $$(( $$(date +%s) - $$(cat $(BUILD)/signoff.start) )) s"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 signoff-%:
 	@mkdir -p $(BUILD)

@@ -107,6 +107,159 @@ proc lane_instance {index} {
   error "no lane $index"
 }
 
+# PIN TRACKS
+# Every routing layer of the kit is right-way-on-grid-only, so a partition
+# pin whose centre stands off the top's tracks can be reached only by a via,
+# and the router found none for some of them (DRT-0073: the mirrored lanes'
+# clock pins stood 6 and 16 nm off the M3 grid). A partition is therefore
+# moved by less than one track step from its planned place, so that all pins
+# of its clock pin's layer stand on the top's tracks and as many other layers
+# as can follow them do. A mirrored lane cannot have M3 (36 nm) and M5
+# (48 nm) both on the grid: there the other layer's pins are kept as far
+# from their tracks as it allows, since a pin just off its track left the
+# router no access (6 nm) where one halfway between tracks did (24 nm).
+proc pin_offsets {inst horizontal} {
+  # Returns {layer pitch residues clock}: each pin centre's offset from the
+  # layer's first track, taken modulo the pitch, with the instance at its place.
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  set flip [expr {$horizontal ? $orientation in {MX R180} : $orientation in {MY R180}}]
+  set origin [expr {$horizontal ? [$box yMin] : [$box xMin]}]
+  set size [expr {$horizontal ? [$master getHeight] : [$master getWidth]}]
+  set result {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set layer [$shape getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+          continue
+        }
+        set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+        if {$vertical == $horizontal} {
+          continue
+        }
+        set grid [[block] findTrackGrid $layer]
+        set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+        if {[llength $tracks] < 2} {
+          continue
+        }
+        set first [lindex $tracks 0]
+        set pitch [expr {[lindex $tracks 1] - $first}]
+        set centre [expr {$horizontal ? ([$shape yMin] + [$shape yMax]) / 2 : ([$shape xMin] + [$shape xMax]) / 2}]
+        set centre [expr {$flip ? $origin + $size - $centre : $origin + $centre}]
+        set name [$layer getName]
+        dict set pitches $name $pitch
+        dict set residues $name [expr {($centre - $first) % $pitch}] 1
+        if {[$mterm getSigType] eq "CLOCK" || [$mterm getName] eq "core_clk"} {
+          dict set clocks $name 1
+        }
+      }
+    }
+  }
+  if {![info exists pitches]} {
+    return {}
+  }
+  foreach name [dict keys $pitches] {
+    lappend result [list $name [dict get $pitches $name] [dict keys [dict get $residues $name]] \
+      [expr {[info exists clocks] && [dict exists $clocks $name]}]]
+  }
+  return $result
+}
+
+proc place_on_tracks {inst} {
+  set core [[block] getCoreArea]
+  set box [$inst getBBox]
+  foreach horizontal {0 1} {
+    set layers [pin_offsets $inst $horizontal]
+    if {[llength $layers] == 0} {
+      continue
+    }
+    set step 1
+    foreach layer $layers {
+      set pitch [lindex $layer 1]
+      set step [expr {$step * $pitch / [gcd $step $pitch]}]
+    }
+    if {$horizontal} {
+      set low [expr {[$core yMin] - [$box yMin]}]
+      set high [expr {[$core yMax] - [$box yMax]}]
+    } else {
+      set low [expr {[$core xMin] - [$box xMin]}]
+      set high [expr {[$core xMax] - [$box xMax]}]
+    }
+    set best {}
+    for {set shift [expr {-$step / 2}]} {$shift <= $step / 2} {incr shift} {
+      if {$shift < $low || $shift > $high} {
+        continue
+      }
+      # Score: clock layers on the grid, then layers on the grid, then the
+      # nearest distance of an off-grid pin to its track, then a short move.
+      set clock_on 1
+      set on_grid 0
+      set nearest 1000000
+      foreach layer $layers {
+        lassign $layer name pitch residues clock
+        set layer_on 1
+        foreach residue $residues {
+          set offset [expr {($residue + $shift) % $pitch}]
+          set distance [expr {min($offset, $pitch - $offset)}]
+          if {$distance != 0} {
+            set layer_on 0
+            set nearest [expr {min($nearest, $distance)}]
+          }
+        }
+        incr on_grid $layer_on
+        if {$clock && !$layer_on} {
+          set clock_on 0
+        }
+      }
+      set score [list $clock_on $on_grid $nearest [expr {-abs($shift)}]]
+      if {$best eq {} || [score_above $score [lindex $best 0]]} {
+        set best [list $score $shift]
+      }
+    }
+    if {$best eq {}} {
+      error "[$inst getName]: no place on the tracks inside the core"
+    }
+    lassign $best score shift
+    lassign [$inst getLocation] x y
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    if {$horizontal} {
+      $inst setLocation $x [expr {$y + $shift}]
+    } else {
+      $inst setLocation [expr {$x + $shift}] $y
+    }
+    $inst setPlacementStatus $status
+    puts [format "%s %s: moved %d nm onto the %s tracks (clock layer on grid %d, layers on grid %d of %d, nearest off-grid pin %s nm)" \
+      [$inst getName] [$inst getOrient] $shift [expr {$horizontal ? "horizontal" : "vertical"}] \
+      [lindex $score 0] [lindex $score 1] [llength $layers] \
+      [expr {[lindex $score 2] == 1000000 ? "-" : [lindex $score 2]}]]
+  }
+}
+
+proc gcd {a b} {
+  while {$b != 0} {
+    lassign [list $b [expr {$a % $b}]] a b
+  }
+  return $a
+}
+
+proc score_above {score other} {
+  foreach a $score b $other {
+    if {$a > $b} {
+      return 1
+    }
+    if {$a < $b} {
+      return 0
+    }
+  }
+  return 0
+}
+
 # The outline is an L. Lanes 0 and 1 stand on the north edge with the match
 # merge between them, west of the notch. The dispatcher band runs below them,
 # and lanes 2 and 3 stand in the bottom row with the store between them,
@@ -174,6 +327,9 @@ proc level_floorplan {} {
   place_fixed [lane_instance 2] $core_lx $lane_y MX
   place_fixed [lindex [insts_of_master rxe_context_store] 0] $store_x [expr {$bottom_y + $bottom_height - $store_height}] R0
   place_fixed [lane_instance 3] [expr {$store_x + $store_width + $level_channel}] $lane_y R180
+  foreach inst [macro_insts] {
+    place_on_tracks $inst
+  }
   # The strips under lanes 2 and 3, which are shorter than the store, keep
   # no rows, so that no cell lies far from the band.
   set strips {}
