@@ -337,6 +337,10 @@ proc level_floorplan {} {
     set box [[lane_instance $index] getBBox]
     lappend strips [list [$box xMin] [$box xMax] [$box yMin]]
   }
+  # A part of a row narrower than 2 um is dropped: the move onto the pin
+  # tracks leaves a sliver of one site beside lane 2, where the power grid
+  # cannot join the rails (PDN-0179).
+  set min_sites [expr {int(ceil(2.0 / $site_width))}]
   foreach row [[block] getRows] {
     set box [$row getBBox]
     set cuts {}
@@ -361,14 +365,14 @@ proc level_floorplan {} {
     foreach cut [lsort -integer -index 0 $cuts] {
       lassign $cut cut_x0 cut_x1
       set sites [expr {($cut_x0 - $start) / $spacing}]
-      if {$sites > 0} {
+      if {$sites >= $min_sites} {
         odb::dbRow_create [block] ${name}_$part $site $start $y $orientation HORIZONTAL $sites $spacing
         incr part
       }
       set start [expr {$x + (($cut_x1 - $x + $spacing - 1) / $spacing) * $spacing}]
     }
     set sites [expr {($row_end - $start) / $spacing}]
-    if {$sites > 0} {
+    if {$sites >= $min_sites} {
       odb::dbRow_create [block] ${name}_$part $site $start $y $orientation HORIZONTAL $sites $spacing
     }
   }
