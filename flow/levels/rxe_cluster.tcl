@@ -114,10 +114,9 @@ proc lane_instance {index} {
 # clock pins stood 6 and 16 nm off the M3 grid). A partition is therefore
 # moved by less than one track step from its planned place, so that all pins
 # of its clock pin's layer stand on the top's tracks and as many other layers
-# as can follow them do. A mirrored lane cannot have M3 (36 nm) and M5
-# (48 nm) both on the grid: there the other layer's pins are kept as far
-# from their tracks as it allows, since a pin just off its track left the
-# router no access (6 nm) where one halfway between tracks did (24 nm).
+# as can follow them do. A mirrored block with pins on M3 (36 nm) and M5
+# (48 nm) cannot have both on the grid; there the other layer's pins are kept
+# as far from their tracks as it allows.
 proc pin_offsets {inst horizontal} {
   # Returns {layer pitch residues clock}: each pin centre's offset from the
   # layer's first track, taken modulo the pitch, with the instance at its place.

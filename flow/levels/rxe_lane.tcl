@@ -9,7 +9,15 @@ set level_core_margin 1.08
 set level_macro_halo 1.0
 set level_min_tap_row 14.0  ;# rows beside a macro below this height get no taps
 set level_signal_layers {M2 M6}
-set level_pin_layers {M5 M3}
+# Signal pins on M5 alone, 0.5 um long. With M3 and M5 pins interleaved along
+# the edge and 84 nm long, their vias met on the same two M4 tracks, and the
+# top's router found no access point for one pin of each lane (DRT-0073), a
+# different one as the pins' length changed. A lane mirrored at the top also
+# cannot have two layers of different pitch on the top's grid; one layer can.
+set level_pin_layers {M5}
+set level_pin_length 0.5
+# Four M5 tracks between pins: the default spacing, 0.9 of the mean, needs five.
+set level_pin_spacing 0.192
 set level_supply_pin_layer M6
 
 # Hold buffers in front of the SRAM pins, and the density that the placer may use there
@@ -121,7 +129,8 @@ proc level_floorplan {} {
 # the top, lane 1 is mirrored about y so that its match port meets the merge
 # channel, and lane 3 is turned so that its context port faces the store.
 proc level_pins {} {
-  global level_pin_layers
+  global level_pin_layers level_pin_length
+  set_pin_length -ver_length $level_pin_length
   lassign [pin_groups {ctx_* hit_*}] context match rest
   place_pin_groups bottom [list $rest $context $match] $level_pin_layers
 }

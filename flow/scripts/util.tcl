@@ -343,6 +343,9 @@ proc place_pin_groups {edge groups layers} {
     set start $end
   }
   set spacing [expr {floor(900.0 * $usable / $total) / 1000.0}]
+  if {[info exists ::level_pin_spacing]} {
+    set spacing $::level_pin_spacing
+  }
   place_pins -ver_layers $layers -hor_layers M4 -min_distance $spacing -corner_avoidance $corner
   puts [format "%d pins in %d groups at %.3f um or more apart" $total [llength $groups] $spacing]
 }
