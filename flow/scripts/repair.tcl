@@ -13,15 +13,16 @@ foreach scene [dict keys $timing_corners] {
 # that the route stage repaired on. While the extracted layout misses the
 # SDC's slew limit, or keeps less than half the hold margin, a round of
 # repair runs on its parasitics and the nets that it touched are routed
-# again, up to three rounds. A rerouted net can detour, so one round left
-# four slew misses in the store.
+# again, up to three rounds, or level_repair_rounds where a level sets it.
+# A rerouted net can detour, so one round left four slew misses in the store.
 file delete -force $build_dir/5_3_repair.odb.partial
 set summary_file $reports_dir/repair_summary.txt
 set summary [open $summary_file w]
 close $summary
 set spef $build_dir/5_2_route.spef
 define_process_corner -ext_model_index 0 X
-for {set round 1} {$round <= 3} {incr round} {
+set rounds [expr {[info exists level_repair_rounds] ? $level_repair_rounds : 3}]
+for {set round 1} {$round <= $rounds} {incr round} {
   lassign [corner_slack fast min] routed_hold
   set slew_misses [expr {[count_violators -max_slew -scenes slow] + [count_violators -max_slew -scenes fast]}]
   set needed [expr {$slew_misses > 0 || $routed_hold < $level_hold_margin / 2.0}]
