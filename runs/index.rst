@@ -199,3 +199,23 @@ placement. The records below the table give the cause and fix of each.
      - not run
      - 4,054
      - :doc:`t1_top_layout`
+   * - T2
+     - rxe_cluster
+     - pin access passes on all 4,749 pins; first detailed-routing iteration
+     - 0 violating paths (SS, global route)
+     - 0
+     - +9.7 (FF, global route)
+     - 0
+     - 29,419 after the first iteration
+     - 3,941
+     - :doc:`t2_top_pin_access`
+   * - F2
+     - all levels
+     - clean checkout: partitions to GDS and SIGNOFF PASS at 3,237 s; top stopped in detailed routing at 7,195 s
+     - +92.2, +9.6
+     - 0
+     - +6.3, +5.9
+     - 0 (top not reached)
+     - 0, 0
+     - 2,995, 2,818
+     - :doc:`f2_clean_checkout`

@@ -78,3 +78,59 @@ The lane's signal pins are therefore on M5 alone, 0.5 um long, four M5
 tracks (0.192 um) apart (``flow/levels/rxe_lane.tcl``), and the lane was
 built again from its floorplan. With a single pin layer every lane, mirrored
 or not, stands with all its pins on the top's grid.
+
+With the lane rebuilt so (commit 3ff0c0f), every partition stands with all
+its pins on the top's tracks:
+
+::
+
+  g_lane\[0\].u_lane R0: moved 24 nm onto the vertical tracks (clock layer on grid 1, layers on grid 1 of 1, nearest off-grid pin - nm)
+  g_lane\[1\].u_lane MY: moved 0 nm onto the vertical tracks (clock layer on grid 1, layers on grid 1 of 1, nearest off-grid pin - nm)
+  g_lane\[2\].u_lane MX: moved 24 nm onto the vertical tracks (clock layer on grid 1, layers on grid 1 of 1, nearest off-grid pin - nm)
+  g_lane\[3\].u_lane R180: moved -2 nm onto the vertical tracks (clock layer on grid 1, layers on grid 1 of 1, nearest off-grid pin - nm)
+  u_context_store R0: moved 8 nm onto the vertical tracks (clock layer on grid 1, layers on grid 2 of 2, nearest off-grid pin - nm)
+
+and the router's pin access found an access point for every pin:
+
+::
+
+  [INFO DRT-0078]   Complete 4749 pins.
+
+The lane itself passed its whole sign-off with the new pins (run F2).
+
+Detailed routing of the top
+---------------------------
+
+The top's global route left no overflow, and its repairs held:
+
+::
+
+  global route, attempt 1      0
+  after design repair          0
+  after timing repair          0
+
+  hold worst slack (FF)              9.7 ps
+  max transition violations (SS)     25
+  hold buffers                       3533, 257.6 um2, 6.54% of cell area
+
+Detailed routing then ran far slower than at the partitions. The lane's
+first iteration took 2 minutes and left 4,258 violations; the top's took
+50 minutes on four threads and left 29,419, and its second iteration still
+had 25,939 when 30% done, 15 minutes in:
+
+::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6
+  CutSpcTbl            0      0      0      0    394      0    221      0     68      0      9
+  EOL                  0   1534      0    432      0    456      0     28      0     14      0
+  Metal Spacing       58    826      0   1083      0    691      0     24      0     15      0
+  Recheck              5   1556      0    872      0    207      0     48      0     12      0
+  Short                0   4884    179    893     21   1468     17     55     11    316      0
+  eolKeepOut           0   6261      0   1481      0   2285      0   2909      0     84      0
+
+M2 carries most of the violations. The L holds about 21,000 um2 outside the
+partitions, so much of the top's 326,555 um of wire must cross them, between
+the shapes of their own wiring that the abstracts keep; that is reasoning
+from the areas, and where the violations lie was not mapped in this pass. For this first pass
+the top routes with one iteration and no repair rounds after it, so that it
+reaches a GDS and a whole sign-off run however dirty (run T3).
