@@ -52,6 +52,25 @@ foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $reports_dir/final_grid_$net.rpt
 }
 
+# NAMES
+# Verilog gives instances and nets one namespace, and a netlist in which a
+# net bears an instance's name cannot be read (the clock-gate balancing at
+# the top named its delay buffers and their nets alike). Such a net takes
+# a suffix; the layout does not change.
+set clashes 0
+foreach net [[block] getNets] {
+  set name [$net getName]
+  if {[[block] findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[[block] findNet $new_name] ne "NULL" || [[block] findInst $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr clashes
+  }
+}
+puts "names: $clashes nets renamed that bore an instance's name"
+
 # OUTPUTS
 # Database, DEF and netlist come before extraction, which drops the router's patches.
 write_checkpoint $build_dir/6_final.odb.partial
