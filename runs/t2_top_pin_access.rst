@@ -128,9 +128,10 @@ had 25,939 when 30% done, 15 minutes in:
   Short                0   4884    179    893     21   1468     17     55     11    316      0
   eolKeepOut           0   6261      0   1481      0   2285      0   2909      0     84      0
 
-M2 carries most of the violations. The L holds about 21,000 um2 outside the
-partitions, so much of the top's 326,555 um of wire must cross them, between
-the shapes of their own wiring that the abstracts keep; that is reasoning
-from the areas, and where the violations lie was not mapped in this pass. For this first pass
-the top routes with one iteration and no repair rounds after it, so that it
-reaches a GDS and a whole sign-off run however dirty (run T3).
+M2 carries most of the violations. The final picture of run T3 shows the
+top's wiring packed into the dispatcher band and the channels between the
+partitions, with little over the partitions; where the violations lie was
+not mapped in this pass. For this first pass the top routes with
+``-droute_end_iter 1`` (the first iteration and one optimization iteration)
+and no repair rounds after it, so that it reaches a GDS and a whole sign-off
+run however dirty (run T3).

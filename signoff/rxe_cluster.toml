@@ -58,3 +58,15 @@ scheme = "reset"
 from = ["core_rst_n", "ctl_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized to core_clk by two rxe_sync_cell stages"
+
+# Interface, AXI4-Lite port: responses are 0 OKAY or 2 SLVERR, so bit 0 of each is always 0,
+# and addresses are byte addresses of 32-bit registers whose bits 1:0 are ignored.
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp[0]", "cfg_rresp[0]"]
+reason = "the port answers only OKAY (0) or SLVERR (2), as the interface states"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_araddr[0]", "cfg_araddr[1]", "cfg_awaddr[0]", "cfg_awaddr[1]"]
+reason = "byte addresses of 32-bit registers: bits 1:0 are ignored, as the interface states"
