@@ -219,3 +219,13 @@ placement. The records below the table give the cause and fix of each.
      - 0, 0
      - 2,995, 2,818
      - :doc:`f2_clean_checkout`
+   * - T3
+     - rxe_cluster
+     - first pass to GDS: two detailed-routing iterations, no repair rounds; sign-off run not ended at landing: setup -1.8 ps, hold -0.6 ps, 599 LVS shorts
+     - -1.8 (flat timing)
+     - -2.5
+     - -16.0 (FF, flat timing)
+     - 0
+     - 16,188 (router)
+     - 3,808
+     - :doc:`t3_top_first_pass`
