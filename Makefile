@@ -45,7 +45,12 @@ odb_scripts = $(common_scripts) $(SCRIPTS)/util.tcl
 # The top's chains report counts the partitions' chains.
 partition_chains = $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/reports/scan_chains.txt))
 
-stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1))
+# The top's detailed routing is most of a full build (50 minutes on four threads
+# for its first iteration in run T3), so the top runs on TOP_THREADS. Results
+# repeat at a fixed thread count, which every stage's signature records.
+TOP_THREADS ?= 8
+level_threads = $(if $(filter rxe_cluster,$(1)),$(TOP_THREADS),$(THREADS))
+stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1)) THREADS=$(call level_threads,$(1))
 
 # After placement the top reads the partitions' routed views and streams their layouts.
 corner_scripts = $(SCRIPTS)/corners.tcl
@@ -71,41 +76,41 @@ $(BUILD)/$(1)/sig/synth.sig: FORCE
 	@$(STAMP) $$@ $$(synth_inputs_$(1)) $(call rtl_files,$(1))
 
 $(BUILD)/$(1)/sig/floorplan.sig: FORCE $(call routed_views,$(1))
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_replace.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/floorplan.tcl $(SCRIPTS)/scan_replace.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
 	  $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/pdn.sig: FORCE
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/pdn.tcl $(call odb_scripts,$(1))
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/pdn.tcl $(call odb_scripts,$(1))
 
 $(BUILD)/$(1)/sig/place.sig: FORCE
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/image.tcl \
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/place.tcl $(SCRIPTS)/scan_stitch.tcl $(SCRIPTS)/report.tcl $(SCRIPTS)/image.tcl \
 	  $(call odb_scripts,$(1)) $(call sdc_file,$(1)) $(call partition_chains,$(1))
 
 $(BUILD)/$(1)/sig/cts.sig: FORCE $(call routed_views,$(1))
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/cts.tcl $(if $(filter rxe_cluster,$(1)),$(SCRIPTS)/cts_gates.tcl) \
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/cts.tcl $(if $(filter rxe_cluster,$(1)),$(SCRIPTS)/cts_gates.tcl) \
 	  $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
 	  $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/route.sig: FORCE $(call routed_views,$(1))
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/route.tcl $(SCRIPTS)/route_image.tcl $(corner_scripts) $(call odb_scripts,$(1)) \
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/route.tcl $(SCRIPTS)/route_image.tcl $(corner_scripts) $(call odb_scripts,$(1)) \
 	  $(call sdc_file,$(1)) $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/repair.sig: FORCE $(call routed_views,$(1))
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/repair.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/repair.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
 	  $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/finish.sig: FORCE $(call routed_views,$(1))
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/finish.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/finish.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
 	  $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/gds.sig: FORCE $(call routed_gds,$(1))
 	@$(STAMP) $$@ $(SCRIPTS)/stream.sh $(LAYOUT_TECH) $(call routed_gds,$(1))
 
 $(BUILD)/$(1)/sig/views.sig: FORCE
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/views.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/views.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
 
 $(BUILD)/$(1)/sig/abstract.sig: FORCE
-	@$(STAMP) $$@ THREADS=$(THREADS) $(SCRIPTS)/abstract.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/abstract.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
 
 # STAGES
 # The first synthesis of a level hashes every RTL file, so its signature is
