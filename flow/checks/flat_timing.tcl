@@ -345,6 +345,14 @@ proc main {} {
     note "skew: $level has no partitions, so there are no port registers to compare"
     return
   }
+  # In the shift mode the scan enable holds every clock gate's test enable at
+  # 1 by case analysis, and OpenSTA passes no clock edge through such a gate,
+  # so the registers behind the dispatcher's gates have no arrival there. The
+  # port registers' skew is a target of the functional clock, judged in func.
+  if {$mode ne "func"} {
+    note "skew: judged in mode func only; in mode $mode the clock gates' test enable is held at 1 and OpenSTA passes no clock edge through them"
+    return
+  }
   set groups {}
   foreach copy [concat {*}[dict values $copies]] {
     dict set groups $copy {}
