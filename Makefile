@@ -297,7 +297,7 @@ signoff:
 
 signoff-%:
 	@mkdir -p $(BUILD)
-	signoff run signoff/$*.toml -j $(THREADS) $(if $(RECORD),--record) > $(BUILD)/signoff-$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(call level_threads,$*) $(if $(RECORD),--record) > $(BUILD)/signoff-$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(BUILD)/signoff-$*.log; exit $$status
 
 # LAYOUT TARGETS

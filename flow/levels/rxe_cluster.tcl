@@ -18,17 +18,25 @@ set level_south_band 0.0
 # The dispatcher band carries the partitions' port nets along the die. At 12 um
 # the first global route estimate needed about 715 horizontal tracks at its
 # busiest column and spilled over the store and lane 1. M2, M4 and M6 give 42
-# tracks per um beside the power grid, and the band is sized for 80% use.
+# tracks per um beside the power grid. At 80% use (22 um) the detailed
+# router left 12,845 violations in the band, most on M2 to M4 where the
+# store's and the upper lanes' pins face each other across it (run T3), so the
+# band is sized for 65% use.
 set level_band_tracks 715
 set level_tracks_per_um 42.0
-set level_band_usage 0.80
+set level_band_usage 0.65
 set level_dispatch_band [expr {ceil($level_band_tracks / ($level_tracks_per_um * $level_band_usage))}]
 
 set level_merge_width 12.0
 set level_channel 10.0
 
 # PLACEMENT
-set level_place_density 0.55
+# Run T3 placed the top's logic at 0.55 into the band's western two thirds,
+# where repair brought it to 55 to 86% of the rows, and left the band east of
+# lane 3's pins empty; the detailed router left 12,845 of its 16,188
+# violations in the band, most on M2 to M4 at 100 to 260 um. At 0.40 the
+# cells spread over the whole band.
+set level_place_density 0.40
 set level_placement_options {}
 
 # A repair buffer on a wire across the store can stand 64 um from the nearest
@@ -84,8 +92,8 @@ set level_channel_adjustment 0.60
 # rounds follow, so that the top reaches its GDS and a whole sign-off run
 # however dirty. The first iteration took 50 minutes on four threads and
 # left 29,419 violations, the second 16,188 (runs T2, T3).
-set level_route_iterations 1
-set level_repair_rounds 0
+set level_route_iterations 64
+set level_repair_rounds 2
 set level_route_setup_miss 30.0  ;# ps below zero that the routers may still close
 set level_route_hold_miss 10.0
 
@@ -480,6 +488,10 @@ proc level_pins {} {
 # band, their subtree's arrivals spanned 216 ps. A placement region with only
 # these registers in it made the global placer diverge (GPL-0304).
 proc level_before_placement {} {
+  # Every input and output port gets a buffer of its own beside its pin, as
+  # sign-off asks: in run T3, 13 AXI4-Lite address inputs met logic directly.
+  # buffer_ports leaves out the clock and the inputs under case analysis.
+  buffer_ports -inputs -outputs -buffer_cell $::buffer_cell
   set store [[lindex [insts_of_master rxe_context_store] 0] getBBox]
   set lane3 [[lane_instance 3] getBBox]
   set band_bottom [$store yMax]
@@ -549,4 +561,27 @@ proc level_before_placement {} {
   }
   puts [format "control registers: %d placed in %d rows of %d, from x %.1f um" [llength $registers] \
     [llength $used_rows] $per_row [dbu_to_um $start]]
+}
+
+# GLOBAL ROUTE IN THE BAND
+# The band's cells take M2 and M3 for their pins, and with no tracks kept back
+# the global route put the band's long nets there too (M2 12.3% and M4 11.3%
+# used over the die, M6 6.6% and M7 0.1%), in a way that the detailed router
+# could not realize (run T3). Inside the band, clear
+# of the partitions' pin edges, the lower layers keep back part of their
+# tracks. The pin edges keep all of theirs: with the layers' adjustments
+# applied there as well, the store's north edge overflowed.
+set level_band_adjustments {M2 0.50 M3 0.30 M4 0.30}
+set level_band_edge_clearance 2.0
+proc level_before_route {} {
+  global level_band_adjustments level_band_edge_clearance
+  set store [[lindex [insts_of_master rxe_context_store] 0] getBBox]
+  set core [[block] getCoreArea]
+  set bottom [expr {[dbu_to_um [$store yMax]] + $level_band_edge_clearance}]
+  set top [expr {[dbu_to_um [[[lane_instance 0] getBBox] yMin]] - $level_band_edge_clearance}]
+  set region [list [dbu_to_um [$core xMin]] $bottom [dbu_to_um [$core xMax]] $top]
+  dict for {layer adjustment} $level_band_adjustments {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
+  puts "band adjustments over $region: $level_band_adjustments"
 }

@@ -138,7 +138,7 @@ if {[llength $balanced_gates] > 0} {
     set before [mean_arrival [dict get $gate_pins [[lindex $early 0] getName]]]
     foreach gate $early {
       set buffer [odb::dbInst_create [block] $delay_master gate_delay_$inserted]
-      set net [odb::dbNet_create [block] gate_delay_$inserted]
+      set net [odb::dbNet_create [block] gate_delay_${inserted}_out]
       $net setSigType CLOCK
       if {[$gate findITerm CLK] in $gate_clock_pins} {
         set output [$gate findITerm GCLK]
