@@ -1,5 +1,9 @@
 include = "signoff/rxe_cluster.limits.toml"
 design = "design.json"
+# The top is flat at sign-off, partitions included: the routing rule check on
+# run T3's layout had not ended after its 30 minutes, so every tool's time-out
+# is tripled.
+patience = 3
 
 # The partitions' routed views; CI's early run reads the placed ones (-D views=abstract).
 [vars]
