@@ -94,9 +94,10 @@ exists only as a plan. Runs are named as in the run records.
      - Count of nets between 75 and 100 ps and hold endpoints within 5 ps
        in every routed run: lane 19 and store 146 changes, within their 589
        and 594, run R3 (the layout check counts them again on the final
-       databases). The top's final database needs 1,101 changes against
-       859 after its first pass, routed without repair rounds (a miss, run
-       T3).
+       databases). The top's route-stage database of run T4 needs 659
+       changes against its 903 (it needed 1,101 against 859 after run T3's
+       dirty route); the top's repair rounds have not yet ended in a run,
+       so its final figure is open.
    * - R9
      - The cell counts in the limits are twice the plan, so with the 1.5
        ratio a netlist three times the plan passes the size check.
@@ -179,7 +180,7 @@ exists only as a plan. Runs are named as in the run records.
        the cycle in which the dispatcher enters reset.
      - Bench run ``core_reset`` passes, run B1. The crossings check of the
        top's whole sign-off run passes on its final netlist (3 of 3 items,
-       run T3).
+       runs T3 and T4).
    * - C5
      - A context read is in progress when the core is reset. The store drops
        the request, and the register block waits for ever.

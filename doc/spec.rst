@@ -788,8 +788,8 @@ RTL the scan outputs of the partitions are tied low.
 Floorplan
 ---------
 
-The top's outline is an L of about 365 um by 255 um. A notch of 40% of the
-width (146 um) and 35% of the height (89 um) in the northeast corner belongs to
+The top's outline is an L of about 365 um by 260 um. A notch of 40% of the
+width (146 um) and 35% of the height (91 um) in the northeast corner belongs to
 the packet buffer, and holds no cell, wire or grid of ours. The ingress enters
 on the west edge within the band's span, the match link leaves on the north
 edge above the merge channel, and AXI4-Lite, ``ctl_phase``, the resets, scan
@@ -799,11 +799,11 @@ the bottom row's partitions.
 ::
 
           x=0          103  115         218                      365
-  y=255   +-------------+----+-----------+
+  y=259   +-------------+----+-----------+
           |   lane 0    | mrg|  lane 1   |          notch
           |             |    |           |     (packet buffer)
-  y=166   |             |    |           +------------------------+
-  y=150   +-------------+----+-----------+------------------------+
+  y=169   |             |    |           +------------------------+
+  y=155   +-------------+----+-----------+------------------------+
           |  dispatcher band: all of the top's own logic           |
   y=128   +-------------+---+---------------------+---+-----------+
           |   lane 2    |   |    context store    |   |  lane 3   |
@@ -881,9 +881,9 @@ these outlines (runs P1 to P4):
      - 16,172
      - 51.8%
    * - rxe_cluster
-     - 364.93 x 254.61, notch 145.96 x 89.10
-     - 92,915 (L: 79,910)
-     - 78.6% over the L
+     - 364.93 x 259.47, notch 145.96 x 90.72
+     - 94,690 (L: 81,448)
+     - 77.2% over the L
 
 The partitions' outlines follow from their starting utilization (52% and 50%,
 counted as cells, taps and macros over the core at global placement, with
@@ -907,10 +907,13 @@ partitions and its channels:
      - 10.00 um
    * - dispatcher band (marked band for top logic)
      - the two rows
-     - 22.1 um
+     - 27.0 um
 
 The dispatcher band needed 715 routing tracks in the first top placement, so
-it is 22 um high rather than 12. The top's first clock trees showed that
+it was made 22 um high rather than 12 (80% of its tracks). At 22 um the
+detailed router left most of its violations in the band, and the band is now
+sized for 65% of its tracks, 27 um, which routed clean (run T4). The top's
+outline above follows; its RTL did not change. The top's first clock trees showed that
 registers in a band along the south edge arrive 100 ps after the rest, so the
 top has no such band and its south ports stand at the channels' feet. These
 outlines are the goal on ``die_area_um2`` for each level.

@@ -87,11 +87,9 @@ set level_congestion_iterations 12
 set level_adjustment_gain 0.0
 set level_adjustment_range {0.0 0.0}
 set level_channel_adjustment 0.60
-# First pass: detailed routing ends after its first optimization iteration
-# (-droute_end_iter 1 runs the first iteration and one more), and no repair
-# rounds follow, so that the top reaches its GDS and a whole sign-off run
-# however dirty. The first iteration took 50 minutes on four threads and
-# left 29,419 violations, the second 16,188 (runs T2, T3).
+# Detailed routing runs to the partitions' 64 iterations: with the band and
+# the abstracts of run T4 it ended clean after five (9,485, 1,597, 1,041, 88,
+# 0 violations), where run T3's first two left 29,419 and 16,188.
 set level_route_iterations 64
 set level_repair_rounds 2
 set level_route_setup_miss 30.0  ;# ps below zero that the routers may still close

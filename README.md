@@ -2,9 +2,9 @@
 
 The RXE cluster scans network payload for bounded-repetition regular expressions at 25.6 Gb/s. It runs a 64-state DFA over 16 byte classes whose transition records carry counter guards, so a rule such as `x{n,m}` costs one 11-bit counter instead of thousands of states. Four lanes scan one byte a cycle each at 800 MHz, each lane interleaving two flows, and a shared context store parks the state of 2,048 flows between segments. It is built in ASAP7 as three hardened levels: `rxe_lane` (placed four times), `rxe_context_store` and the top `rxe_cluster`, with 24 SRAM macros in all.
 
-The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout of commit 3ff0c0f (run F2). The top is in its first layout pass: every partition pin is reached by the router since the lanes' pins moved to M5 alone and each partition stands on the top's tracks (run T2), and the top was routed with two detailed-routing iterations, which leave it far from clean (16,188 router violations after two iterations, run T3). See Open items. RTL freeze is declared at commit 736e93c (see below).
+The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout of commit 3ff0c0f (run F2). The top now routes clean: with the dispatcher band widened to 27 um, its cells spread at a placement density of 0.40, the band's lower layers holding back tracks in global routing and the partitions' pins joined to their own wires in the abstracts, detailed routing ends with no violation after five iterations (run T4, commit 707eda1; run T3 left 16,188). The flow's repair rounds after routing did not end within this pass, so the route stage's database was finished in a scratch build and signed off: no LVS short and no unbuffered port any more; setup -5.4 ps on one port-budget path, hold -1.7 ps on four endpoints at FF, 71 transition misses at SS (scan_out[8] and [9] among them), IR drop 2.29% on VDD; the run's DRC (193 windows) had not ended at landing. See Open items. RTL freeze is declared at commit 736e93c (see below).
 
-![Final layout of the context store, run R3](runs/img/rxe_context_store_final.png)
+![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run T4, the route stage's database finished in a scratch build)](runs/img/rxe_cluster_final.png)
 
 ## Targets and results
 
@@ -13,19 +13,19 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | target | specification | measured | run |
 |---|---|---|---|
 | scan rate, sustained workload | at least 25.6 Gb/s | 25.600 Gb/s (4.000 bytes a cycle over 4,006 cycles) | B1, S2, S3 |
-| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +9.6 ps, hold +5.9 ps (sign-off); top setup -1.8 ps (SS) and hold -0.6 ps (FF) in sign-off, -1.8 and -16.0 ps in flat timing (miss) | F2, T3 |
-| control and scan clocks | 400 MHz divided, 100 MHz shift | shift mode timed by sign-off at both partitions; the top's ctl_clk is built behind the divider's gate; at the top, sign-off finds hold -0.6 ps on two endpoints at FF in both modes | F2, C1, T3 |
+| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +9.6 ps, hold +5.9 ps (sign-off); top setup -5.4 ps on one port-budget path (SS) and hold -1.7 ps on four endpoints (FF) in sign-off of the route stage's database, setup +4.1 ps and hold -18.6 ps in flat timing (miss) | F2, T4 |
+| control and scan clocks | 400 MHz divided, 100 MHz shift | shift mode timed by sign-off at every level; the top's ctl_clk is built behind the divider's gate; at the top, sign-off finds hold -1.7 ps on four endpoints at FF in both modes, flat timing -12.0 ps in shift | F2, C1, T4 |
 | uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC | |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
-| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 163 misses at SS after routing without repair rounds (flow report) | F2, T3 |
-| hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%; top 6.76% | F2, T3 |
-| B0 pre-count | 3% of instances | lane 24 of 587, store 146 of 594 changes; top 1,101 of 859 (miss) | F2, T3 |
-| SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 4.78% of cells | F2, T3 |
-| starting utilization | lane 52%, store 50% | lane 53.1%, store 51.8%; top 78.6% over its L | P1, P2, P5 |
-| plain channels at the top | at most 12 um | 12.0, 10.0 and 10.0 um; the dispatcher band is the marked band for top logic | P5 |
-| top's layout | a GDS and a whole sign-off run in both modes | GDS written; sign-off (not ended at landing) fails LVS (599 shorts), routing, slew, port buffers, setup -1.8 ps and hold -0.6 ps, all in `signoff/pending` | T3 |
+| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 71 pins over at SS, 6 at TT and FF, worst scan_out[9] at 462 ps (sign-off of the route stage's database, no repair round) | F2, T4 |
+| hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%; top 6.78% | F2, T4 |
+| B0 pre-count | 3% of instances | lane 24 of 587, store 146 of 594 changes; top 659 of 903 | F2, T4 |
+| SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 5.06% of cells | F2, T4 |
+| starting utilization | lane 52%, store 50% | lane 53.1%, store 51.8%; top 77.2% over its L (80,358 um2 of core, partitions counted as macros) | P1, P2, T4 |
+| plain channels at the top | at most 12 um | 12.0, 10.0 and 10.0 um; the dispatcher band (27 um) is the marked band for top logic | T4 |
+| top's layout | a GDS and a whole sign-off run in both modes | routed with no router violation (T4); the flow's repair rounds not ended; the route stage's database finished in a scratch build and signed off in both modes: LVS, structure, port buffers and 20 other checks pass, slack, slew and IR fail, routing and DRC had not reported at landing; all misses in `signoff/pending` | T4 |
 | routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
-| static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33% | F2 |
+| static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33%; top VDD 2.29% at the band's top edge under lane 1 (miss), VSS within 1.5% | F2, T4 |
 | planned cells | lane 15,000, store 13,500, top 18,000 (corrected plan) | 14,877, 13,516, 18,129 at synthesis; 19,570 and 19,816 placed in the partitions | F2 |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 96.7% and 90%, store 93.3% and 75% | F2 |
 | coverage | 90% of lines and branches | lane 100% and 99.3%, store 100% and 95.3%, top 99.4% and 98.2%, no exclusions | F2, B1 |
@@ -38,11 +38,12 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 
 ## Open items
 
-- The top's detailed routing does not converge in the time of a pass: its first iteration took 50 minutes on four threads and left 29,419 violations, mostly on M2 (run T2). For this first pass the top routes with two iterations and no repair rounds after them, so it is not clean: 16,188 router violations, setup -1.8 ps at SS and hold -16.0 ps at FF in flat timing, 163 transition misses at SS, and a B0 pre-count of 1,101 changes against 859 (run T3). The top's whole sign-off run had not ended when this pass landed (its DRC had not reported); the failures it had reported stand in `signoff/pending`. Where the violations lie, and whether the partitions' abstracts (which keep every shape of their own wiring) or the band's 78.6% utilization cause them, was not found yet.
-- `make signoff` has not run end to end from a clean checkout. Run F2 (commit 3ff0c0f) rebuilt and signed off both partitions in 3,237 s and was stopped by hand in the top's detailed routing at 7,195 s.
-- The top's run T3 was built in a clone whose partitions and pre-routing stages were stamped again, not rebuilt, after the commit that changed only the top's routing options and added the repair-round option (3e1a5dc). The partitions' sign-off in that clone and in the clean run F2 gave the same verdicts and figures.
+- The top's repair rounds after routing do not end in the time of a pass: the first round inserted 648 buffers (416 for 398 nets over the repair's 80 ps slew target, 232 for hold) into the routed band, and its detailed routing stood at 6,516 violations in its second iteration after 65 minutes (run T4). Holding unchanged cells in place while legalizing did not help (2,346 violations at 30% of the first iteration in a scratch session, against 2,782); the rounds must insert far fewer cells, for instance by repairing only the real misses after routing and leaving the margins to global route and B0.
+- The top's sign-off at this landing is of the route stage's database, finished by hand in a scratch build without repair rounds (run T4), not of what the flow builds. Its misses: setup -5.4 ps on one port-budget path (in_tid[5]) and hold -1.7 ps on four endpoints at FF; 71 transition misses at SS, scan_out[8] and [9] at 436 and 462 ps because the last flops of chains 8 and 9 stand in the west channel while their ports stand at the east channel's foot, with the store between and no row for a buffer on the way; VDD drop 2.29% against 1.5% under lane 1. Its routing and DRC checks had not reported at landing: DRC takes 193 windows of about 8 minutes each on six threads.
+- `make signoff` has not run end to end from a clean checkout. Run F2 (commit 3ff0c0f) rebuilt and signed off both partitions in 3,237 s and was stopped by hand in the top's detailed routing at 7,195 s; the top's route stage alone took 7,168 s in run T4.
+- Run T4's partitions are those of run T3's clone (commit 4b167ea, with run F2's figures); only their views were written again for the joined pins. The top was built from synthesis with the flow files of commit 707eda1, which the clone held as uncommitted edits when the run started and which were committed unchanged during the run.
+- Flat timing judges the port registers' skew in the func mode only: in the shift mode the clock gates' test enable is held at 1 and OpenSTA passes no clock edge through them. On run T4's database the top's own port registers spread 78.5 ps from the mean (limit 62.5 ps), and flat hold is -18.6 ps at FF.
 - The flow's sessions load SS and FF together, and there the generated ctl_clk takes the slow corner's source latency at FF too: 175 ps against 109 ps with FF alone, measured in a scratch session on the clock tree of run T1; loaded as one mode for each corner (define_scene -mode), the FF figure was right. Hold repair at the top therefore pads paths into ctl_clk registers that sign-off, one corner at a time, does not see; the top's hold buffers stay within 8% regardless (6.76%).
-- Own-check weaknesses on the real top: the flat-timing skew item stops with an error in the shift mode (a register behind a dispatcher clock gate has no clock arrival there), and its planted latency and load faults are not shown by themselves, since the unbroken top already fails that item at lane 0 (run T3).
 - The top's routes may use free tracks over the store's upper rows; sign-off extracts flat, but the store's own views do not see that coupling.
 - The flow's reported worst slack is the first path group's worst path when no path violates (at the top, the reset bound's 1,230 ps). Sign-off's figures are the ones that count.
 - The store's setup slack is +9.6 ps; B0 must not spend it. Both partitions' hold (+6.3 and +5.9 ps at sign-off) is below the B0 stepping's 10 ps.
@@ -90,11 +91,11 @@ Other targets:
 | `make signoff-LEVEL` | the whole `signoff run` of one level |
 | `make own-checks` | scan shift, floorplan and scan targets, layout targets with their planted faults, flat timing with its planted faults, four-state reset simulation |
 | `make layout-LEVEL` | hold-buffer share, SLVT share, cell counts, B0 pre-count and the top's channels on a finished level |
-| `make flat-timing-rxe_cluster` | flat timing of the top on the partitions' netlists and parasitics, SS and FF in both modes, with skew at port registers |
+| `make flat-timing-rxe_cluster` | flat timing of the top on the partitions' netlists and parasitics, SS and FF in both modes, with skew at port registers in the func mode |
 | `make targets-LEVEL` | the floorplan and scan target check of a placed level |
 | `make pictures`, `make picture-final-LEVEL` | the placement and final-layout pictures in `runs/img/` |
 | `make model` | the Murphi models, outside CI |
 | `make reset-xsim` | the four-state reset simulation in Icarus |
 | `make scan-shift-LEVEL` | the scan shift through every chain of a level's final netlist |
 
-Each stage saves a database and is redone only when the content of its inputs changes. `THREADS` (default 4) is part of a stage's inputs, so runs repeat exactly at a fixed thread count. `build/` may be a link to a folder on a scratch disk.
+Each stage saves a database and is redone only when the content of its inputs changes. `THREADS` (default 4, the partitions) and `TOP_THREADS` (default 8, the top and its sign-off run) are part of a stage's inputs, so runs repeat exactly at a fixed thread count. `build/` may be a link to a folder on a scratch disk.
