@@ -137,9 +137,22 @@ cells. Legalizing them moved their neighbours in the band, and every net of
 a moved cell is routed again: the round's first detailed-routing iteration
 left 8,443 violations, and its second stood at 6,516 after 40% when the
 round was stopped by hand, 65 minutes in, so that the top could be signed
-off within this pass. The flow's repair rounds must move only the cells that
-they add or resize (unchanged cells locked around legalization), which is
-not written yet; the route stage's database is kept.
+off within this pass. The route stage's database is kept.
+
+Two scratch sessions ran the first repair round again on the route stage's
+database, with the flow's repair script changed in a scratch copy only:
+
+- Unchanged cells locked while the new ones are legalized (29,824 held):
+  the same 648 buffers, and 2,346 violations at 30% of the round's first
+  detailed-routing iteration, against 2,782 without locking. Moving
+  neighbours is not the cause.
+- Locked as above, and the round repairing only what misses the limits (no
+  slew, capacitance or hold margin): 42 buffers on 48 nets and 4 hold
+  buffers, 3 cells resized, and 349 violations at 30% of the first
+  iteration. The margins of the global-route repair and of B0 stay; after
+  routing, the rounds' margins cost 600 buffers in the routed band.
+
+Neither change is in the flow yet.
 
 Sign-off of the route stage's database
 --------------------------------------
@@ -188,6 +201,15 @@ threads, with the partitions' own runs of run T3's clone:
   PASS  coverage     3 of 3 items passed, 1868 s
   PASS  rtl          6 of 6 items passed, 1927 s
   PASS  gatesim      22 of 22 items passed, 2161 s
+  OPEN  routing      5 of 6 items passed, 5555 s
+          error rules: openroad had not finished after 90 minutes (patience = 3 triples every time-out)
+
+The routing check found no open and no short; its rule item had not
+finished the first of its strips after 90 minutes, and now stands in
+``signoff/pending``. When this pass landed, the run's DRC had finished 102
+of its 193 windows in 85 minutes, and its mutants, levels, goals, faults
+and record checks had not reported; the run was stopped with the session.
+The top's DRC, about three hours at this rate, is left for a run of its own.
 
 The scratch build had no copy of the locked limits beside it, so its lock
 check reads N/A; CI compares the lock on every clean clone. The pending rows
