@@ -231,11 +231,11 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`t3_top_first_pass`
    * - T4
      - rxe_cluster
-     - routed with no router violation after five iterations; repair rounds stopped; the route stage's database finished in a scratch build and signed off (routing rule item timed out, DRC not ended at landing)
+     - routed with no router violation after five iterations; repair rounds stopped; the route stage's database finished in a scratch build and signed off in both modes: SIGNOFF FAIL on ir, slew, slack and the routing rule item (time-out); DRC, LVS and mutants pass
      - -5.4 (sign-off, SS); +4.1 (flat timing)
      - -5.4
      - -1.7 (sign-off, FF); -18.6 (flat timing)
      - 0
-     - 0 (router)
+     - 0 (router); 0 (sign-off deck)
      - 3,972
      - :doc:`t4_top_clean_route`

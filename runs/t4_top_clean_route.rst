@@ -206,33 +206,31 @@ threads, with the partitions' own runs of run T3's clone:
 
 The routing check found no open and no short; its rule item had not
 finished the first of its strips after 90 minutes, and now stands in
-``signoff/pending``. When this pass landed, the run's DRC had finished 102
-of its 193 windows in 85 minutes, and its mutants, levels, goals, faults
-and record checks had not reported; the run was stopped with the session.
-The top's DRC, about three hours at this rate, is left for a run of its own.
+``signoff/pending``. The rest of the run, which ended at 6,372 s:
 
-The scratch build had no copy of the locked limits beside it, so its lock
-check reads N/A; CI compares the lock on every clean clone. The pending rows
-for LVS shorts and port buffers are gone, since nothing fails under them.
+::
 
-The setup miss is a port budget: ``in_tid[5]``'s input buffer (BUFx2,
-fanout 5) and a hold buffer on the input net, 440 ps after the reference
-register's clock. The hold misses are lane 3's ``seg_release_chunk`` into the
-dispatcher. Apart from scan_out[8] and [9] (below), the transition misses
-are repair and placement buffers up to 19 ps over, the clock divider's gate
-input at 159 ps, match_valid and cfg_bvalid at 116 and 111 ps: the repair
-rounds' work.
+  PASS  mutants      2 of 2 items passed, 6211 s   (29 of 30 caught, 96.7%; control 18 of 20, 90%)
+  PASS  drc          3 of 3 items passed, 6372 s
+          note: the deck ran on 193 of the die's 962 windows; --seed draws others
+          note: 82035 markers lie in 20 rules that stock blocks break too, and are not judged
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  goals        1 of 1 items passed, 0 s
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for rxe_cluster: run once with --record, and commit it
+  SIGNOFF FAIL rxe_cluster (not signed off): 23 passed; failed: ir, lvs, electrical, record;
+          open: routing, slack; not applicable: lock, frozen, antenna, rebuilt, faults
 
-scan_out[8] and [9]: the last flop of chain 9
-(``u_dispatcher.waiting_older[98]``) stands in the west channel at
-(108, 84) um, while the port stands at the east channel's foot
-(245.8, 0) um, as the specification places scan 6 to 9. The wire between
-runs along the die's south edge under the store, where there is no row for
-a buffer; the red line along the bottom of the picture is that wire.
+Coverage on the top's bench: lines 99.42% (1,200 of 1,207), branches
+98.21% (439 of 447). Power on the workload at SS: 123.4 mW, an estimate
+resting on the typical-only SRAM model, with each partition counted at its
+own run's figure. The DRC judged 193 of the die's 962 windows, which the
+check draws itself, and found no violation of a judged rule; the deck's
+GDS item found every wire, via and pin of the database in the GDS.
 
-The VDD drop of 2.29% lies at (172, 154) um, at the band's top edge under
-lane 1, the band's middle; VSS stays within 1.5%. The top's supplies enter
-over 34 M7 pin shapes.
+LVS and electrical failed only on their stale pending rows (and on the slew
+pins), which are now removed; the record row stands in ``signoff/pending``
+until the top's figures come from the flow's own final database.
 
 .. image:: img/rxe_cluster_final.png
    :width: 100%
