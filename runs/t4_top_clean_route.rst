@@ -148,8 +148,10 @@ database, with the flow's repair script changed in a scratch copy only:
   neighbours is not the cause.
 - Locked as above, and the round repairing only what misses the limits (no
   slew, capacitance or hold margin): 42 buffers on 48 nets and 4 hold
-  buffers, 3 cells resized, and 349 violations at 30% of the first
-  iteration. The margins of the global-route repair and of B0 stay; after
+  buffers, 3 cells resized; 349 violations at 30% of the first iteration
+  and 923 at its end (8,443 with the flow's margins), though that iteration
+  still took about 45 minutes over the whole die. The session ended before
+  the round did. The margins of the global-route repair and of B0 stay; after
   routing, the rounds' margins cost 600 buffers in the routed band.
 
 Neither change is in the flow yet.
