@@ -136,7 +136,7 @@ inserted 416 buffers on 385 nets and 232 hold buffers, and resized 66
 cells. Legalizing them moved their neighbours in the band, and every net of
 a moved cell is routed again: the round's first detailed-routing iteration
 left 8,443 violations, and its second stood at 6,516 after 40% when the
-round was stopped by hand, 65 minutes in, so that the top could be signed
+round was stopped, 65 minutes in, so that the top could be signed
 off within this pass. The route stage's database is kept.
 
 Two scratch sessions ran the first repair round again on the route stage's
@@ -160,7 +160,7 @@ Sign-off of the route stage's database
 --------------------------------------
 
 So that this pass ends with a sign-off of a clean route, the route stage's
-database was finished by hand in a scratch build as if the level had no
+database was finished outside the flow in a scratch build as if the level had no
 repair rounds: ``5_2_route.odb`` and its SPEF were copied to the repair
 stage's names, and the flow's finishing and GDS stages ran on them (fill,
 names, extraction, GDS; commit 2fc22b4's scripts). This is not what the

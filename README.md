@@ -39,8 +39,8 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 ## Open items
 
 - The top's repair rounds after routing do not end in the time of a pass: the first round inserted 648 buffers (416 for 398 nets over the repair's 80 ps slew target, 232 for hold) into the routed band, and its detailed routing stood at 6,516 violations in its second iteration after 65 minutes (run T4). Holding unchanged cells in place while legalizing did not help (2,346 violations at 30% of the first iteration in a scratch session, against 2,782); repairing only the real misses in the round (no margins) inserted 46 buffers and left 923 violations after the first iteration instead of 8,443 (scratch session). Neither change is in the flow yet.
-- The top's sign-off at this landing is of the route stage's database, finished by hand in a scratch build without repair rounds (run T4), not of what the flow builds. Its misses: setup -5.4 ps on one port-budget path (in_tid[5]) and hold -1.7 ps on four endpoints at FF; 71 transition misses at SS, scan_out[8] and [9] at 436 and 462 ps because the last flops of chains 8 and 9 stand in the west channel while their ports stand at the east channel's foot, with the store between and no row for a buffer on the way; VDD drop 2.29% against 1.5% under lane 1. Its routing rule item had not finished its first strip after 90 minutes (patience 3). Its DRC passed on the 193 windows that the check drew (of 962), in 106 minutes on six threads.
-- `make signoff` has not run end to end from a clean checkout. Run F2 (commit 3ff0c0f) rebuilt and signed off both partitions in 3,237 s and was stopped by hand in the top's detailed routing at 7,195 s; the top's route stage alone took 7,168 s in run T4.
+- The top's sign-off at this landing is of the route stage's database, finished outside the flow in a scratch build without repair rounds (run T4), not of what the flow builds. Its misses: setup -5.4 ps on one port-budget path (in_tid[5]) and hold -1.7 ps on four endpoints at FF; 71 transition misses at SS, scan_out[8] and [9] at 436 and 462 ps because the last flops of chains 8 and 9 stand in the west channel while their ports stand at the east channel's foot, with the store between and no row for a buffer on the way; VDD drop 2.29% against 1.5% under lane 1. Its routing rule item had not finished its first strip after 90 minutes (patience 3). Its DRC passed on the 193 windows that the check drew (of 962), in 106 minutes on six threads.
+- `make signoff` has not run end to end from a clean checkout. Run F2 (commit 3ff0c0f) rebuilt and signed off both partitions in 3,237 s and was stopped in the top's detailed routing at 7,195 s; the top's route stage alone took 7,168 s in run T4.
 - Run T4's partitions are those of run T3's clone (commit 4b167ea, with run F2's figures); only their views were written again for the joined pins. The top was built from synthesis with the flow files of commit 707eda1, which the clone held as uncommitted edits when the run started and which were committed unchanged during the run.
 - Flat timing judges the port registers' skew in the func mode only: in the shift mode the clock gates' test enable is held at 1 and OpenSTA passes no clock edge through them. On run T4's database the top's own port registers spread 78.5 ps from the mean (limit 62.5 ps), and flat hold is -18.6 ps at FF.
 - The flow's sessions load SS and FF together, and there the generated ctl_clk takes the slow corner's source latency at FF too: 175 ps against 109 ps with FF alone, measured in a scratch session on the clock tree of run T1; loaded as one mode for each corner (define_scene -mode), the FF figure was right. Hold repair at the top therefore pads paths into ctl_clk registers that sign-off, one corner at a time, does not see; the top's hold buffers stay within 8% regardless (6.76%).
@@ -50,7 +50,7 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The B0 ECO stage and the hand-off views are not written yet.
 - One flow sending back to back scans at 0.46 byte a cycle, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
-- Two scheduler faults tried by hand in a scratch copy are caught by the protocol models but by no bench run, because the design never produces the timing that exposes them (see run B1).
+- Two scheduler faults planted in a scratch copy are caught by the protocol models but by no bench run, because the design never produces the timing that exposes them (see run B1).
 - Icarus 13 cannot read the RTL as written (variable indices on packed arrays), so the four-state simulation reads it as Yosys elaborates it.
 
 Every item that the sign-off command finds and that is not met stands in `signoff/pending` with its figure.
