@@ -76,7 +76,11 @@ set level_clock_max_wire 45
 # SDC's uncertainty, so that the B0 limits (75 ps, 10 ps) need few changes.
 set level_slew_margin 20
 set level_cap_margin 10
-set level_setup_margin 20
+# Setup is repaired to 45 ps: in run F4 every endpoint had at least 20.1 ps
+# after the route stage's repair on global routes, and the dispatcher's
+# record_flow to predecessor_chunk path (27 logic levels) read -17.7 ps once
+# routed and extracted, 37.8 ps less, with no repair round after it here.
+set level_setup_margin 45
 set level_hold_margin 10
 # The specification's 8% is not reached at the top: its first tree needed
 # about 4,000 hold buffers to get within 35 ps, mostly on scan paths between
@@ -102,7 +106,14 @@ set level_channel_adjustment 0.60
 # the abstracts of run T4 it ended clean after five (9,485, 1,597, 1,041, 88,
 # 0 violations), where run T3's first two left 29,419 and 16,188.
 set level_route_iterations 64
-set level_repair_rounds 2
+# No repair round after detailed routing at the top in this pass. A round
+# routes the whole die again, whatever it changed: in run F4 the first round
+# moved 58 cells, and its routing took 49 minutes for the first iteration
+# (1,099 violations) and stood at 258 after 42 more, which with the route
+# stage's two hours and the top's sign-off run does not fit one pass. The
+# route stage repairs with the margins; what detailed routing leaves stands
+# in sign-off's findings for the B0 ECO.
+set level_repair_rounds 0
 # The rounds after detailed routing repair only real misses. With the
 # margins, the first round of run T4 put 648 cells (416 for slew margin, 232
 # for hold margin) into the routed band, and its routing stood at 6,516

@@ -128,11 +128,6 @@ legalize
 read_built_constraints
 estimate_parasitics -placement
 
-# PARTITION CLOCK PINS
-if {[llength $level_partitions] > 0} {
-  source $::env(FLOW_DIR)/scripts/partition_clocks.tcl
-}
-
 # CLOCK GATES
 if {[info exists level_late_gates] || [info exists level_balanced_gates]} {
   source $::env(FLOW_DIR)/scripts/cts_gates.tcl

@@ -1,3 +1,12 @@
+# The top's clock work after the tree, sourced by cts.tcl once the tree is
+# built and its constraints are read: the partitions' clock pins first, then
+# the clock gates. The partitions' own clock tree stage does not read it.
+
+# PARTITION CLOCK PINS
+if {[llength $level_partitions] > 0} {
+  source $::env(FLOW_DIR)/scripts/partition_clocks.tcl
+}
+
 proc register_clock_pins {net} {
   set pins {}
   set nets [list $net]

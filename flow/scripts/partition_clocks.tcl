@@ -1,6 +1,6 @@
 # PARTITION CLOCK PINS
-# Sourced by cts.tcl at a level with partitions, after the tree is built and
-# its constraints are read.
+# Sourced by cts_gates.tcl, the top's clock work after the tree, at a level
+# with partitions, once the tree is built and its constraints are read.
 #
 # The tree reaches each partition's clock pin so that the pin plus the view's
 # longest internal clock path (max_clock_tree_path) meets the top's own
