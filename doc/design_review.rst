@@ -96,9 +96,9 @@ exists only as a plan. Runs are named as in the run records.
        and 594, run R3 (the layout check counts them again on the final
        databases). The top's route-stage database of run T4 needs 659
        changes against its 903 (it needed 1,101 against 859 after run T3's
-       dirty route), and run F4's route stage 632 against 911; the top's
-       repair rounds have not yet ended in a run, so its final figure is
-       open.
+       dirty route), and run F4's route stage 632 against 911. The top's
+       final database of run F5 (no repair round after routing) needs 655
+       changes against its 888.
    * - R9
      - The cell counts in the limits are twice the plan, so with the 1.5
        ratio a netlist three times the plan passes the size check.
@@ -181,7 +181,7 @@ exists only as a plan. Runs are named as in the run records.
        the cycle in which the dispatcher enters reset.
      - Bench run ``core_reset`` passes, run B1. The crossings check of the
        top's whole sign-off run passes on its final netlist (3 of 3 items,
-       runs T3 and T4).
+       runs T3, T4 and F5).
    * - C5
      - A context read is in progress when the core is reset. The store drops
        the request, and the register block waits for ever.

@@ -1,4 +1,24 @@
 name,figure,value
+rxe_cluster,bench_cycles,67827
+rxe_cluster,bench_nine_flows_bytes_per_cycle,3.192
+rxe_cluster,bench_one_flow_bytes_per_cycle,0.459
+rxe_cluster,bench_scan_gbps,25.6
+rxe_cluster,bench_window_end_ns,84485
+rxe_cluster,bench_window_start_ns,79477.5
+rxe_cluster,cell_area_um2,3948.67
+rxe_cluster,core_area_um2,93344.9
+rxe_cluster,die_area_um2,94688.9
+rxe_cluster,excepted_endpoints,20
+rxe_cluster,exceptions,14
+rxe_cluster,hold_slack_ns,-0.003014
+rxe_cluster,max_delays_ns,1.25
+rxe_cluster,multicycles,3
+rxe_cluster,period_ns,1.25
+rxe_cluster,power_mw,123.443
+rxe_cluster,setup_slack_ns,0.03068
+rxe_cluster,synth_cells,18108
+rxe_cluster,timed_endpoints,18010
+rxe_cluster,wire_length_um,345865
 rxe_context_store,bench_cycles,67827
 rxe_context_store,bench_nine_flows_bytes_per_cycle,3.192
 rxe_context_store,bench_one_flow_bytes_per_cycle,0.459
@@ -23,15 +43,15 @@ rxe_lane,bench_one_flow_bytes_per_cycle,0.459
 rxe_lane,bench_scan_gbps,25.6
 rxe_lane,bench_window_end_ns,84485
 rxe_lane,bench_window_start_ns,79477.5
-rxe_lane,cell_area_um2,3000.46
+rxe_lane,cell_area_um2,2995.33
 rxe_lane,core_area_um2,10164.2
 rxe_lane,die_area_um2,10604.4
 rxe_lane,excepted_endpoints,0
 rxe_lane,exceptions,4
-rxe_lane,hold_slack_ns,0.009208
+rxe_lane,hold_slack_ns,0.006313
 rxe_lane,period_ns,1.25
-rxe_lane,power_mw,20.1031
-rxe_lane,setup_slack_ns,0.075283
+rxe_lane,power_mw,20.1614
+rxe_lane,setup_slack_ns,0.092159
 rxe_lane,synth_cells,14877
 rxe_lane,timed_endpoints,17222
-rxe_lane,wire_length_um,119371
+rxe_lane,wire_length_um,120695

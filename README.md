@@ -2,9 +2,9 @@
 
 The RXE cluster scans network payload for bounded-repetition regular expressions at 25.6 Gb/s. It runs a 64-state DFA over 16 byte classes whose transition records carry counter guards, so a rule such as `x{n,m}` costs one 11-bit counter instead of thousands of states. Four lanes scan one byte a cycle each at 800 MHz, each lane interleaving two flows, and a shared context store parks the state of 2,048 flows between segments. It is built in ASAP7 as three hardened levels: `rxe_lane` (placed four times), `rxe_context_store` and the top `rxe_cluster`, with 24 SRAM macros in all.
 
-The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout of commit 3ff0c0f (run F2). The top now routes clean: with the dispatcher band widened to 27 um, its cells spread at a placement density of 0.40, the band's lower layers holding back tracks in global routing and the partitions' pins joined to their own wires in the abstracts, detailed routing ends with no violation after five iterations (run T4, commit 707eda1; run T3 left 16,188). The flow's repair rounds after routing did not end within this pass, so the route stage's database was finished in a scratch build and signed off: no LVS short and no unbuffered port any more; setup -5.4 ps on one port-budget path, hold -1.7 ps on four endpoints at FF, 71 transition misses at SS (scan_out[8] and [9] among them), IR drop 2.29% on VDD; the routing rule item had not finished after 90 minutes; 23 checks pass, DRC and mutants among them, and LVS found no short (SIGNOFF FAIL on ir, slew, slack and the routing rule item, and on pending rows that no longer fail, now removed). See Open items. A second clean checkout (run F4, commit 65ec74a, with the top's new rows, scan ends and repair rounds of commit 0d481d4) rebuilt both partitions to the same figures and SIGNOFF PASS, and routed the top with no router violation (setup -17.7 ps at SS on one dispatcher path, hold +2.4 ps at FF, 115 transition misses before repair); its first repair round had closed setup and slew in its estimate but had not finished its detailed routing when the session ended, so the top's GDS and sign-off of what the flow builds are still open. RTL freeze is declared at commit 736e93c (see below).
+The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5). The top now goes through the flow to GDS and has a whole sign-off run in both modes of the flow's own final database: `make signoff` started from a clean checkout of commit 65ec74a (run F4) and, stopped by the end of a session in the top's repair round, was resumed on the same clone and build at commit 48b3a98, where the content signatures kept the partitions and rebuilt the top from synthesis (run F5). In it the top meets setup at every corner, its IR drop and scan ends are within limits, and LVS, DRC FILL and mutants pass; it misses hold by 2.2 ps on one input-port path at FF and the transition limit on FILL pins at SS, and FILL (SIGNOFF FILL). See Open items. RTL freeze is declared at commit 736e93c (see below).
 
-![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run T4, the route stage's database finished in a scratch build)](runs/img/rxe_cluster_final.png)
+![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run F5, the flow's final database)](runs/img/rxe_cluster_final.png)
 
 ## Targets and results
 
@@ -38,15 +38,16 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 
 ## Open items
 
-- The top's repair rounds after routing have not ended in a run. Since commit 0d481d4 they repair only the real misses at the top and hold unchanged cells in place while legalizing: in run F4 the first round inserted 55 buffers, resized 3 cells and swapped one pin (58 cells moved, by 2.2 um at most), against run T4's 648 buffers with the margins. Its detailed routing still works over the whole die, and its first iteration stood at 1,000 violations after 34 minutes when the session ended.
-- The top's only sign-off run is of run T4's route stage's database, finished outside the flow in a scratch build without repair rounds (run T4), not of what the flow builds. Its misses: setup -5.4 ps on one port-budget path (in_tid[5]) and hold -1.7 ps on four endpoints at FF; 71 transition misses at SS, scan_out[8] and [9] at 436 and 462 ps because the last flops of chains 8 and 9 stand in the west channel while their ports stand at the east channel's foot, with the store between and no row for a buffer on the way; VDD drop 2.29% against 1.5% under lane 1. Its routing rule item had not finished its first strip after 90 minutes (patience 3). Its DRC passed on the 193 windows that the check drew (of 962), in 106 minutes on six threads. Commit 0d481d4 addresses the drop (the band's rows now end where both rails meet every M5 strap) and the scan ends (chains 8 and 9 end near their ports); neither fix has been signed off yet.
-- `make signoff` has not run end to end from a clean checkout. Run F2 (commit 3ff0c0f) rebuilt and signed off both partitions in 3,237 s and was stopped in the top's detailed routing at 7,195 s. Run F4 (commit 65ec74a) signed off both partitions at 6,053 s, routed the top with no violation at 13,393 s (the route stage took 8,273 s on twelve threads, against run T4's 7,168 s on eight) and ended with the session in the first repair round. The top's sign-off run takes about 110 minutes; since commit 3e4bad1 the own checks run beside it.
-- Run T4's partitions are those of run T3's clone (commit 4b167ea, with run F2's figures); only their views were written again for the joined pins. The top was built from synthesis with the flow files of commit 707eda1, which the clone held as uncommitted edits when the run started and which were committed unchanged during the run.
-- Flat timing judges the port registers' skew in the func mode only: in the shift mode the clock gates' test enable is held at 1 and OpenSTA passes no clock edge through them. On run F4's route stage's database (scratch netlist and SPEF) the top's own port registers stand 69.0 ps from the mean at SS (limit 62.5 ps) and 36.6 ps at FF. The tree reaches each partition's clock pin so that the pin plus the view's longest internal clock path matches the top's registers, but the partitions' port registers lie between the shortest and the longest internal path, so they are clocked before the top's own (run F4's record). Since commit b066189, clock buffers after the tree delay each partition's clock pin until the pin plus the view's mean internal path meets the top's registers at SS (`flow/scripts/partition_clocks.tcl`); on run F4's placement, in a scratch build, that put 1 to 3 buffers in front of each pin, left every pin within 10.4 ps of its target (from 39.8 to 76.4 ps early), and the tree's hold repair then needed 2,701 hold buffers (4.89%) instead of 3,460 (6.19%), with setup met at SS and hold +9.9 ps at FF as before. Its effect on routing, flat skew and sign-off is not measured yet. Since commit a5a1b03 the flat check counts the port budgets from the top's own registers, as sign-off does; before, it counted them from a store register and read hold -18.6 ps at FF on run T4's database, where F4's route stage reads +2.0 ps.
-- The dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) is the top's worst setup path at every stage of run F4: -106.7 ps at placement, met after the tree, -17.7 ps after routing. If the repair rounds cannot hold it, it calls for an RTL change (a pipeline stage or a shallower compare), which the freeze admits with this report line.
-- The flow's sessions load SS and FF together, and there the generated ctl_clk takes the slow corner's source latency at FF too: 175 ps against 109 ps with FF alone, measured in a scratch session on the clock tree of run T1; loaded as one mode for each corner (define_scene -mode), the FF figure was right. Hold repair at the top therefore pads paths into ctl_clk registers that sign-off, one corner at a time, does not see; the top's hold buffers stay within 8% regardless (6.76%).
+- The top misses hold by 2.2 ps at FF in the func mode and 3.0 ps in the shift mode on one path, the input port `in_tid[5]` to `u_dispatcher.beat_flow[5]` (sign-off of run F5; flat timing -2.4 ps). The port's budget counts from the clock tree's mean arrival (394.6 ps at FF), and that register is clocked at 448.6 ps. The flow's own session read +2.5 ps at FF on the same database; where the two part has not been traced (the flow loads SS and FF in one session, see the next item).
+- The flow's sessions load SS and FF together, and there the generated ctl_clk takes the slow corner's source latency at FF too: 175 ps against 109 ps with FF alone, measured in a scratch session on the clock tree of run T1; loaded as one mode for each corner (define_scene -mode), the FF figure was right. Hold repair at the top therefore pads paths into ctl_clk registers that sign-off, one corner at a time, does not see, and may judge others differently from sign-off, as above; the top's hold buffers stay within 8% regardless (5.19%, run F5).
+- The top has FILL transition misses at SS (sign-off of run F5), what detailed routing left after the route stage's repair with a 20% margin on global routes.
+- No repair round runs after detailed routing at the top (`level_repair_rounds 0` since commit 48b3a98). A round routes the whole die again, whatever it changed: in run F4 the first round moved 58 cells, and its detailed routing took 49 minutes for its first iteration (1,099 violations) and stood at 258 violations 42 minutes into its second. The B0 ECO meets the same cost; routing only the changed nets is not solved yet.
+- FILL routing rule item.
+- `make signoff` ran from a clean checkout across two sessions: run F4 (commit 65ec74a) built and signed off both partitions and routed the top, and run F5 resumed it on the same clone and build at commit 48b3a98, where the content signatures rebuilt only the top (from synthesis) and the sign-off runs. Run F5 alone took FILL s, with the partitions' layouts of run F4 (4,385 s from the clean checkout). In one session the whole target does not fit: the top's route stage alone takes 8,238 s on twelve threads and its sign-off run about FILL minutes.
+- The top's setup after routing rests on repairing it to 45 ps on the estimates (`level_setup_margin` of the top, commit 48b3a98): in run F4, with 20 ps, the dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) lost 37.8 ps from global route to the extracted layout and failed by 17.7 ps. If later changes take that margin away, the path calls for an RTL change (a pipeline stage or a shallower compare), which the freeze admits with that report line.
+- Flat timing judges the port registers' skew in the func mode only: in the shift mode the clock gates' test enable is held at 1 and OpenSTA passes no clock edge through them. With the partitions' clock pins delayed by the buffers of commit b066189 the top's port registers stand 24.6 ps from the mean at SS and 16.6 ps at FF (run F5; 69.0 ps at SS in run F4).
 - The top's routes may use free tracks over the store's upper rows; sign-off extracts flat, but the store's own views do not see that coupling.
-- The flow's reported worst slack is the first path group's worst path when no path violates (at the top, the reset bound's 1,230 ps). Sign-off's figures are the ones that count.
+- The flow's reported worst slack is the first path group's worst path when no path violates (at the top, the reset bound's 1,020.8 ps). Sign-off's figures are the ones that count.
 - The store's setup slack is +9.6 ps; B0 must not spend it. Both partitions' hold (+6.3 and +5.9 ps at sign-off) is below the B0 stepping's 10 ps.
 - The B0 ECO stage and the hand-off views are not written yet.
 - One flow sending back to back scans at 0.46 byte a cycle, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
