@@ -44,9 +44,9 @@ checkout in 4,385 s.
    * - top: repair stage (no round), finishing (260 s), GDS (47 s)
      - 9,720 s
      - exit 0
-   * - top: whole sign-off run in both modes; own checks beside it
-     - FILL
-     - FILL
+   * - top: whole sign-off run in both modes (95 minutes on twelve threads); own checks beside it
+     - 15,453 s
+     - SIGNOFF FAIL (below); own checks: flat timing fails on hold, the rest pass
 
 ::
 
@@ -128,9 +128,109 @@ channels, the partitions as outlines.
 Top: sign-off
 -------------
 
-FILL
+The whole run of ``signoff run signoff/rxe_cluster.toml -j 12 --record``
+on the flow's final database, both modes, every corner:
+
+::
+
+  SIGNOFF FAIL rxe_cluster (not signed off): 24 passed; failed: ir, slack, record; open: routing, electrical; not applicable: lock, frozen, antenna, rebuilt, faults
+
+  FAIL  slack        28 of 31 items passed
+        hold/func/FF: -0.00215 ns, in_tid[5] to u_dispatcher.beat_flow[5]$_DFF_P_/D; 1 of 8902 endpoints
+        hold/shift/FF: -0.003014 ns, the same path
+        pending/setup/func/SS: nothing fails under the pending row: remove the row
+  FAIL  ir           2 of 3 items passed
+        pending/drop/VDD: nothing fails under the pending row: remove the row
+  FAIL  record       0 of 1 items passed
+        pending/*: nothing fails under the pending row rxe_cluster:record: remove the row
+  OPEN  electrical   7 of 13 items passed
+        slew/func/SS: 86 pins over; worst wire21102/A 0.1371 ns, place15046/A 0.12 ns (at most 0.1)
+        slew/func/TT: 2 pins over; worst wire21102/A 0.129 ns, u_clock_divider.u_gate.u_cell/CLK 0.1016 ns
+        slew/func/FF: 1 pins over; worst wire21102/A 0.1256 ns (the shift mode alike)
+  OPEN  routing      5 of 6 items passed
+        rules: openroad had not finished after 90 minutes (patience = 3)
+  PASS  drc          3 of 3 items passed, 4134 s (the deck on 193 of 962 windows, 0 violations)
+  PASS  lvs          7 of 7 items passed, 1767 s
+
+Figures from its report: setup +30.7 ps at SS (``in_tid[1]`` to
+``u_dispatcher.record_match``), +224.1 ps at TT, +299.2 ps at FF; IR drop
+0.99% on VDD and 0.97% on VSS (limit 1.5%; run T4's 2.29%, which the rows of
+commit 0d481d4 addressed); 123.4 mW at SS on the workload (an estimate on the
+typical-only SRAM model); mutants 96.7% (29 of 30) and 90% (18 of 20);
+coverage 99.42% of lines and 98.21% of branches; crossings 3 of 3; cell area
+3,948.7 um2; wire length 345,865 um.
+
+Three rows of ``signoff/pending`` that run T4 had needed (setup, the VDD drop
+and the missing record row) no longer fail; they are removed in commit
+1c802ce, which also rewrites the hold, slew and routing rule rows with this
+run's figures and commits the ``runs/signoff.csv`` that ``--record`` wrote.
+After the run the clone moved to commit 1c802ce, which changes only those two
+files, the README and records, and ``signoff run signoff/rxe_cluster.toml
+--only slack,electrical,record,ir -j 8`` with its own ``--out`` read the same
+database against them:
+
+::
+
+  OPEN  electrical   7 of 13 items passed
+  OPEN  slack        28 of 30 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  record       4 of 4 items passed
+  SIGNOFF PARTIAL rxe_cluster (not signed off): 2 passed; open: slack, electrical; ...
+
+Every check that failed in the whole run now fails only under a row of
+``signoff/pending``, the routing rule item's time-out included; a whole run
+has not been repeated to show the verdict SIGNOFF OPEN.
+
+The one hold miss is an input-port path: the port's budget counts from the
+tree's arrival at the port registers, and ``u_dispatcher.beat_flow[5]`` is
+clocked 54 ps after it (flat timing at FF: 394.6 against 448.6 ps). The flow's
+own session read +2.5 ps at FF on the same database.
+
+The transition misses at SS are what detailed routing left: the route stage
+repairs on global routes with a 20% margin, and no repair round follows at
+the top in this commit.
+
+The routing rule item timed out as in run T4, in its first strip. The
+router's own check after detailed routing found 0 violations.
 
 Own checks
 ----------
 
-FILL
+``make own-checks`` ran beside the sign-off run:
+
+::
+
+  PASS scan-shift-rxe_lane, targets-rxe_lane, layout-rxe_lane
+  PASS scan-shift-rxe_context_store, targets-rxe_context_store, layout-rxe_context_store
+  PASS scan-shift-rxe_cluster     10 chains passed, 0 failed, 4580 shift cycles (12 passed, 0 failed)
+  PASS targets-rxe_cluster
+  PASS layout-rxe_cluster         hold buffers 5.19%, SLVT 5.76%, B0 655 of 888, channels 11.98, 9.98, 9.99 um
+  PASS layout-faults
+  FAIL flat-timing-rxe_cluster
+  PASS flat-timing-faults         spef, latency and load caught
+  PASS reset-xsim                 12 passed, 0 failed
+
+Flat timing on 127,746 timed cells with the six SPEF files (``-path`` for
+each lane copy):
+
+::
+
+  func_SS   setup SS +9.6 ps; hold FF -2.4 ps; hold SS +11.2 ps
+            skew: lanes 27.0, 19.8, 18.5, 23.4 ps, store 16.6 ps, top 24.6 ps (limit 62.5 ps)
+  func_FF   setup FF +290.7 ps; hold FF -2.4 ps
+            skew: lanes 21.5, 13.8, 13.5, 16.7 ps, store 12.5 ps, top 16.6 ps
+  shift_SS  hold FF -1.7 ps; hold SS +9.2 ps
+  shift_FF  hold FF -1.7 ps; setup FF +1,119.1 ps
+
+The hold miss at FF is the sign-off's ``in_tid[5]`` path. Skew at the port
+registers now passes at every group: the top's own stand 24.6 ps from the
+mean at SS, where run F4's route stage read 69.0 ps, with the partitions'
+clock pins delayed by the buffers of commit b066189.
+
+Total time
+----------
+
+``make signoff`` of run F5 took 15,453 s. With the partitions' layouts
+that run F4 built from the clean checkout (4,385 s), a whole run from an
+empty build would take about 19,800 s on this machine: more than one working
+session, which is why this one ran in two.

@@ -251,11 +251,11 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`f4_clean_checkout`
    * - F5
      - all levels
-     - run F4's clean clone resumed at commit 48b3a98: partitions kept by their signatures, SIGNOFF PASS again; top rebuilt from synthesis, routed with no router violation, GDS, whole sign-off run in both modes: FILL
-     - +92.2, +9.6; top FILL (sign-off, SS); +9.6 (flat timing)
+     - run F4's clean clone resumed at commit 48b3a98: partitions kept by their signatures, SIGNOFF PASS again; top rebuilt from synthesis, routed with no router violation, GDS, whole sign-off run in both modes: SIGNOFF FAIL on hold (one port path), slew, the routing rule item's time-out and three stale pending rows; 24 checks pass, DRC and LVS among them
+     - +92.2, +9.6; top +30.7 (sign-off, SS); +9.6 (flat timing)
      - 0, 0; top 0
      - +6.3, +5.9; top -2.2 (sign-off, FF), -2.4 (flat timing)
      - 0
-     - 0, 0; top 0 (router), FILL (sign-off deck)
+     - 0, 0; top 0 (router), 0 (sign-off deck)
      - 2,995, 2,818; top 4,086
      - :doc:`f5_top_signoff`
