@@ -165,7 +165,7 @@ and the missing record row) no longer fail; they are removed in commit
 1c802ce, which also rewrites the hold, slew and routing rule rows with this
 run's figures and commits the ``runs/signoff.csv`` that ``--record`` wrote.
 After the run the clone moved to commit 1c802ce, which changes only those two
-files, the README and records, and ``signoff run signoff/rxe_cluster.toml
+files and documents, and ``signoff run signoff/rxe_cluster.toml
 --only slack,electrical,record,ir -j 8`` with its own ``--out`` read the same
 database against them:
 

@@ -39,7 +39,7 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 
 ## Open items
 
-- The top misses hold by 2.2 ps at FF in the func mode and 3.0 ps in the shift mode on one path, the input port `in_tid[5]` to `u_dispatcher.beat_flow[5]` (sign-off of run F5; flat timing -2.4 ps). The port's budget counts from the clock tree's mean arrival (394.6 ps at FF), and that register is clocked at 448.6 ps. The flow's own session read +2.5 ps at FF on the same database; where the two part has not been traced (the flow loads SS and FF in one session, see the next item).
+- The top misses hold by 2.2 ps at FF in the func mode and 3.0 ps in the shift mode on one path, the input port `in_tid[5]` to `u_dispatcher.beat_flow[5]` (sign-off of run F5; flat timing -2.4 ps). The port's budget counts from a clock arrival of 394.6 ps at FF (flat timing), and that register is clocked at 448.6 ps. The flow's own session read +2.5 ps at FF on the same database; where the two part has not been traced (the flow loads SS and FF in one session, see the next item).
 - The flow's sessions load SS and FF together, and there the generated ctl_clk takes the slow corner's source latency at FF too: 175 ps against 109 ps with FF alone, measured in a scratch session on the clock tree of run T1; loaded as one mode for each corner (define_scene -mode), the FF figure was right. Hold repair at the top therefore pads paths into ctl_clk registers that sign-off, one corner at a time, does not see, and may judge others differently from sign-off, as above; the top's hold buffers stay within 8% regardless (5.19%, run F5).
 - The top has 86 transition misses at SS, 2 at TT and 1 at FF (sign-off of run F5; worst `wire21102/A` at 137 ps, one of the two at TT the divider gate's clock pin at 101.6 ps), what detailed routing left after the route stage's repair with a 20% margin on global routes.
 - No repair round runs after detailed routing at the top (`level_repair_rounds 0` since commit 48b3a98). A round routes the whole die again, whatever it changed: in run F4 the first round moved 58 cells, and its detailed routing took 49 minutes for its first iteration (1,099 violations) and stood at 258 violations 42 minutes into its second. The B0 ECO meets the same cost; routing only the changed nets is not solved yet.
