@@ -72,3 +72,7 @@ top_supply_layer = "M7"
 [[goal]]
 figure = "bench_scan_gbps"
 min = 25.6
+
+[[goal]]
+figure = "die_area_um2"
+max = 94690

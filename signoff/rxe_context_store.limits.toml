@@ -27,3 +27,7 @@ macro_mw = { fakeram_256x64 = 2.0 }
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 16173
