@@ -194,9 +194,10 @@ clean-level:
 FORCE:
 
 # CONTINUOUS INTEGRATION
-# The bench on every level, the lane through global placement, the
-# floorplan and scan targets, and the early sign-off of every level.
-SIGNOFF_CHECKS ?= lock,design,bench,mutants
+# The bench, its coverage and the mutants on every level (coverage from RTL
+# freeze on, as the specification asks), the lane through global placement,
+# the floorplan and scan targets, and the early sign-off of every level.
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR := $(BUILD)/ci
 
 # Each step is a make of its own, so that it reads the file lists that the
