@@ -74,9 +74,17 @@ proc corner_slack {scene side} {
     set total [expr {$total + $slack}]
     incr count
   }
+  # With nothing violating, the worst slack is the least over every path
+  # group's worst path; the first group alone (the top's reset bound, say)
+  # is not the worst.
   if {$count == 0} {
-    set path_end [lindex [find_timing_paths -path_delay $side -scenes $scene] 0]
-    set worst [expr {$path_end eq {} ? 0.0 : [get_property $path_end slack]}]
+    set path_ends [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    if {[llength $path_ends] == 0} {
+      set worst 0.0
+    }
+    foreach path_end $path_ends {
+      set worst [expr {min($worst, [get_property $path_end slack])}]
+    }
   }
   return [list $worst $total $count]
 }
@@ -256,4 +264,85 @@ proc read_sdc_max_transition {} {
     error "no design-wide set_max_transition in [sdc_file]"
   }
   set_max_transition $limit [current_design]
+}
+
+# ONE CORNER A SESSION
+# Sign-off times one corner a session. With SS and FF in one session, two
+# things differ from it: the port budgets' reference register (the SDC's
+# at_mean_arrival) is the one nearest the mean at both corners together, not
+# at each (at the top, in run F5's route stage, a register 26 ps later than
+# the FF mean, so the flow read +2.5 ps of hold where sign-off read -2.2 ps),
+# and the generated ctl_clk takes the slow corner's latency up to its divider
+# at FF too. The judging and the repair after routing therefore load one
+# corner a session, with the partitions' views of that corner.
+proc load_single_corner {file corner} {
+  global tech_lef cell_lefs macro_lefs sram_lib level_partitions
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach partition $level_partitions {
+    read_lef [routed_view $partition lef]
+  }
+  suppress_message STA 1212
+  foreach lib [concat [corner_libs $corner] [list $sram_lib]] {
+    read_liberty $lib
+  }
+  foreach partition $level_partitions {
+    read_liberty [routed_view $partition lib $corner]
+  }
+  read_db $file
+}
+
+# The mode's SDC after the tree; func is the flow's own SDC_FILE, shift its
+# _shift twin beside it.
+proc mode_sdc {mode} {
+  set file [sdc_file]
+  if {$mode eq "shift"} {
+    set file [file rootname $file]_shift.sdc
+  }
+  if {![file exists $file]} {
+    error "constraint file $file of mode $mode is missing"
+  }
+  return $file
+}
+
+proc read_mode_constraints {mode} {
+  set ::clock_tree_built 1
+  read_constraints [mode_sdc $mode]
+  set_wire_rc -clock -layer $::level_clock_wire_layer
+  set_propagated_clock [all_clocks]
+}
+
+# Worst slack (the least over every path group), total negative slack and
+# failing endpoints of the one loaded corner, in ps
+proc session_slack {side} {
+  set worst 1e9
+  set total 0.0
+  set count 0
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set slack [get_property $path_end slack]
+    set worst [expr {min($worst, $slack)}]
+    set total [expr {$total + $slack}]
+    incr count
+  }
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path_end slack])}]
+  }
+  if {$worst == 1e9} {
+    error "no $side path in the session"
+  }
+  return [list $worst $total $count]
+}
+
+# Pins over the SDC's transition limit in the loaded corner: {pin slew limit}
+proc session_slew_misses {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators -format end
+  set text [utl::teeStringEnd]
+  set misses {}
+  foreach {line name limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \(VIOLATED\)} $text] {
+    lappend misses [list $name $slew $limit]
+  }
+  return $misses
 }
