@@ -37,6 +37,7 @@ ci-place:
 # INPUTS
 # The RTL of a level is the file list that its last synthesis read, or every file before that.
 sdc_file = $(SDC_DIR)/$(1).sdc
+shift_sdc_file = $(SDC_DIR)/$(1)_shift.sdc
 rtl_files = $(sort $(wildcard $(foreach dir,$(RTL_DIRS),$(dir)/*_pkg.sv) \
   $(if $(wildcard $(BUILD)/$(1)/1_synth.deps),$(shell cat $(BUILD)/$(1)/1_synth.deps),$(foreach dir,$(RTL_DIRS),$(dir)/*.sv))))
 common_scripts = $(SCRIPTS)/platform.tcl $(FLOW)/levels/$(1).tcl
@@ -98,8 +99,8 @@ $(BUILD)/$(1)/sig/route.sig: FORCE $(call routed_views,$(1))
 	  $(call sdc_file,$(1)) $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/repair.sig: FORCE $(call routed_views,$(1))
-	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/repair.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
-	  $(call view_files,$(1))
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/repair.sh $(SCRIPTS)/repair.tcl $(SCRIPTS)/repair_report.tcl $(SCRIPTS)/judge.tcl \
+	  $(SCRIPTS)/eco.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) $(call shift_sdc_file,$(1)) $(call view_files,$(1))
 
 $(BUILD)/$(1)/sig/finish.sig: FORCE $(call routed_views,$(1))
 	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/finish.tcl $(corner_scripts) $(call odb_scripts,$(1)) $(call sdc_file,$(1)) \
@@ -109,7 +110,7 @@ $(BUILD)/$(1)/sig/gds.sig: FORCE $(call routed_gds,$(1))
 	@$(STAMP) $$@ $(SCRIPTS)/stream.sh $(LAYOUT_TECH) $(call routed_gds,$(1))
 
 $(BUILD)/$(1)/sig/views.sig: FORCE
-	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/views.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/views.tcl $(SCRIPTS)/coarsen.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
 
 $(BUILD)/$(1)/sig/abstract.sig: FORCE
 	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/abstract.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
@@ -147,7 +148,7 @@ $(BUILD)/$(1)/5_2_route.odb: $(BUILD)/$(1)/5_1_cts.odb $(BUILD)/$(1)/sig/route.s
 	@$(RUN) $(BUILD)/$(1)/logs/5_2_route.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/route.tcl
 
 $(BUILD)/$(1)/5_3_repair.odb: $(BUILD)/$(1)/5_2_route.odb $(BUILD)/$(1)/sig/repair.sig
-	@$(RUN) $(BUILD)/$(1)/logs/5_3_repair.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/repair.tcl
+	@$(RUN) $(BUILD)/$(1)/logs/5_3_repair.log env $(call stage_env,$(1)) $(SCRIPTS)/repair.sh
 
 $(BUILD)/$(1)/6_final.odb: $(BUILD)/$(1)/5_3_repair.odb $(BUILD)/$(1)/sig/finish.sig
 	@$(RUN) $(BUILD)/$(1)/logs/6_finish.log env $(call stage_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/finish.tcl

@@ -72,9 +72,13 @@ set level_balanced_gates {*u_dispatcher.*u_gate.u_cell}
 set level_clock_max_wire 45
 
 # TIMING REPAIR
-# Data nets are repaired 20% below the SDC's 100 ps, and hold 10 ps beyond the
+# Data nets are repaired 35% below the SDC's 100 ps, and hold 10 ps beyond the
 # SDC's uncertainty, so that the B0 limits (75 ps, 10 ps) need few changes.
-set level_slew_margin 20
+# With 20%, 82 data pins of run F5 passed at global route and failed once
+# extracted (up to 120 ps at SS): the placement's repair buffers (BUFx2 and
+# BUFx3) drive 47 to 84 um of wire each, and extracted they came up to 1.5
+# times the 80 ps that the repair aimed at; 1.5 times 65 ps stays under 100.
+set level_slew_margin 35
 set level_cap_margin 10
 # Setup is repaired to 45 ps: in run F4 every endpoint had at least 20.1 ps
 # after the route stage's repair on global routes, and the dispatcher's
@@ -106,14 +110,15 @@ set level_channel_adjustment 0.60
 # the abstracts of run T4 it ended clean after five (9,485, 1,597, 1,041, 88,
 # 0 violations), where run T3's first two left 29,419 and 16,188.
 set level_route_iterations 64
-# No repair round after detailed routing at the top in this pass. A round
-# routes the whole die again, whatever it changed: in run F4 the first round
-# moved 58 cells, and its routing took 49 minutes for the first iteration
-# (1,099 violations) and stood at 258 after 42 more, which with the route
-# stage's two hours and the top's sign-off run does not fit one pass. The
-# route stage repairs with the margins; what detailed routing leaves stands
-# in sign-off's findings for the B0 ECO.
-set level_repair_rounds 0
+# Two repair rounds after detailed routing, as at the partitions. A round
+# judges one corner a session and routes only the nets whose pins changed
+# (eco.tcl); the detailed router keeps every other net's wires, but it still
+# passes over the whole die. With the partitions' abstracts as in run F5 a
+# round's routing took 49 minutes for its first iteration (run F4); with
+# their filled layers covered (coarsen.tcl), 95 nets of a hold and
+# transition repair on run F5's routed database routed in 26 minutes on
+# eight threads, and every other net kept its wires.
+set level_repair_rounds 2
 # The rounds after detailed routing repair only real misses. With the
 # margins, the first round of run T4 put 648 cells (416 for slew margin, 232
 # for hold margin) into the routed band, and its routing stood at 6,516

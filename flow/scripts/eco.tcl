@@ -1,0 +1,202 @@
+# ECO ON A ROUTED DATABASE
+# Shared by the repair stage after routing and by the B0 ECO. A change is
+# made between eco_begin and eco_route: eco_begin records every instance's
+# place and master and every net's pins and opens an incremental global
+# route; eco_place legalizes only the new and resized cells; eco_route
+# destroys the wires of the nets whose pins changed or moved, routes them
+# globally and in detail, and keeps every other net's wires.
+#
+# The detailed router keeps the wires of a net that it is not given to
+# route, but it still works through every tile of the die and runs its
+# pin access again for every pin (run F4's repair round: 49 minutes for the
+# first iteration on twelve threads). Most of that time went into the
+# partitions' obstruction shapes, which the coarse abstracts take out (see
+# coarsen.tcl).
+
+proc eco_instance_state {inst} {
+  return [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_begin {} {
+  set ::eco_before_insts [dict create]
+  foreach inst [[block] getInsts] {
+    dict set ::eco_before_insts [$inst getName] [eco_instance_state $inst]
+  }
+  set ::eco_before_nets [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      dict set ::eco_before_nets [$net getName] [eco_net_pins $net]
+    }
+  }
+  global_route -start_incremental
+}
+
+# Instances added, resized and removed since eco_begin
+proc eco_changes {} {
+  set added {}
+  set resized {}
+  set moved {}
+  set present [dict create]
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    dict set present $name 1
+    if {![dict exists $::eco_before_insts $name]} {
+      lappend added $name
+      continue
+    }
+    lassign [dict get $::eco_before_insts $name] location master orient
+    lassign [eco_instance_state $inst] now_location now_master now_orient
+    if {$master ne $now_master} {
+      lappend resized $name
+    } elseif {$location ne $now_location || $orient ne $now_orient} {
+      lappend moved $name
+    }
+  }
+  set removed {}
+  dict for {name state} $::eco_before_insts {
+    if {![dict exists $present $name]} {
+      lappend removed $name
+    }
+  }
+  return [dict create added $added resized $resized moved $moved removed $removed]
+}
+
+# Every cell that the change did not add or resize stays LOCKED while the
+# new and resized ones are legalized, so that only they move.
+proc eco_place {} {
+  set locked {}
+  foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::eco_before_insts $name] &&
+        [lindex [dict get $::eco_before_insts $name] 1] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  legalize
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Nets whose pins changed, or sit on an instance that was added, resized or moved
+proc eco_touched_nets {} {
+  set touched [dict create]
+  foreach net [[block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $::eco_before_nets $name] || [dict get $::eco_before_nets $name] ne [eco_net_pins $net]} {
+      dict set touched $name $net
+    }
+  }
+  set changes [eco_changes]
+  foreach name [concat [dict get $changes added] [dict get $changes resized] [dict get $changes moved]] {
+    foreach iterm [[[block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  return $touched
+}
+
+# Routes the touched nets again. The detailed router can stop on a pin that
+# it finds no access to (DRT-1231) on a net that the change did not touch:
+# that net's wires are destroyed too and the route is run again, up to three
+# times. Returns {nets routed, router violations, nets added for DRT-1231}.
+proc eco_route {touched drc_file iterations} {
+  set extra {}
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {$attempt > 1} {
+      global_route -start_incremental
+    }
+    dict for {name net} $touched {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    set options [expr {[info exists ::level_congestion_iterations] ? [list -allow_congestion -congestion_iterations $::level_congestion_iterations] : {}}]
+    global_route -end_incremental {*}$options
+    # The router is given no guide for a net that keeps its wires.
+    foreach net [[block] getNets] {
+      if {![dict exists $touched [$net getName]]} {
+        foreach guide [$net getGuides] {
+          odb::dbGuide_destroy $guide
+        }
+      }
+    }
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set blocked {}
+    foreach {line pin} [regexp -all -inline -line {DRT-1231\]?.*?pin (\S+)} "$text\n$message"] {
+      lappend blocked $pin
+    }
+    if {[llength $blocked] == 0 || $attempt == 3} {
+      error "detailed routing of the ECO failed: $message"
+    }
+    foreach pin $blocked {
+      set net [eco_net_of_pin $pin]
+      if {$net ne "NULL" && ![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] $net
+        lappend extra [$net getName]
+      }
+    }
+  }
+  set unrouted {}
+  dict for {name net} $touched {
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted $name
+    }
+  }
+  if {[llength $unrouted] > 0} {
+    error "[llength $unrouted] nets of the ECO have no wire after detailed routing: [lrange $unrouted 0 9]"
+  }
+  set violations [regexp -all {violation type} [read_text $drc_file]]
+  return [list [dict size $touched] $violations $extra]
+}
+
+proc eco_net_of_pin {pin} {
+  set parts [split $pin /]
+  if {[llength $parts] >= 2} {
+    set inst [[block] findInst [join [lrange $parts 0 end-1] /]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [lindex $parts end]]
+      if {$iterm ne "NULL"} {
+        return [$iterm getNet]
+      }
+    }
+  }
+  set bterm [[block] findBTerm $pin]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  return NULL
+}
+
+proc read_text {file} {
+  if {![file exists $file]} {
+    return ""
+  }
+  set channel [open $file r]
+  set text [read $channel]
+  close $channel
+  return $text
+}
