@@ -150,10 +150,17 @@ proc merge_pin_obstructions {in out} {
   close $file
   return $count
 }
+# The layers under the partition's pin layer that its own routing fills,
+# covered in the abstract but for a strip along the pins (coarsen.tcl).
+source $::env(FLOW_DIR)/scripts/coarsen.tcl
+set abstract_cover_layers {M1 M2 M3 M4}
+set abstract_pin_strip 2.0
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_factor 0 $view_dir/$level.lef.raw
-  set merged [merge_pin_obstructions $view_dir/$level.lef.raw $view_dir/$level.lef.tmp]
+  set merged [merge_pin_obstructions $view_dir/$level.lef.raw $view_dir/$level.lef.merged]
   puts "abstract: $merged obstruction shapes joined to the pins they touch"
   file delete $view_dir/$level.lef.raw
+  puts "abstract: [coarsen_obstructions $view_dir/$level.lef.merged $view_dir/$level.lef.tmp $abstract_cover_layers $abstract_pin_strip]"
+  file delete $view_dir/$level.lef.merged
   replace_if_changed $view_dir/$level.lef
 }
