@@ -2,6 +2,29 @@
 # built and its constraints are read: the partitions' clock pins first, then
 # the clock gates. The partitions' own clock tree stage does not read it.
 
+# CLOCK TRUNK
+# repair_clock_nets buffers the wire from the clock port to the tree's root
+# along its route, which at the top crosses the store; legalization moves
+# the buffers that fall on the store into the channel and the band, and in
+# run F5 that left wire21103 (242, 56 um, in the east channel) driving
+# wire21102 (180, 130 um, in the band) across 136 um: 137 ps at SS on
+# wire21102/A and 101.6 ps at TT on the divider gate's clock pin, which
+# hangs on the same net. The trunk is repaired again on the legal places
+# until no wire is longer than the limit, before the gates are balanced.
+if {[info exists level_clock_max_wire]} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    utl::teeStringBegin
+    repair_clock_nets -max_wire_length $level_clock_max_wire
+    set text [utl::teeStringEnd]
+    legalize
+    if {![regexp {Found ([0-9]+) long wires} $text -> found] || $found == 0} {
+      break
+    }
+    puts "clock trunk, pass $pass: $found long wires buffered again"
+  }
+  estimate_parasitics -placement
+}
+
 # PARTITION CLOCK PINS
 if {[llength $level_partitions] > 0} {
   source $::env(FLOW_DIR)/scripts/partition_clocks.tcl
