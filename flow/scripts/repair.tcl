@@ -20,11 +20,15 @@ read_mode_constraints func
 
 # MARGINS
 # A level that sets level_round_margins to 0 repairs real misses only, to
-# eco_hold_floor (1 ps, the agreement between this session and sign-off
-# seen on run F5's top); else hold is repaired to the level's hold margin
-# once it falls below half of it, and transitions with the level's margins.
+# eco_hold_floor in the func mode; else hold is repaired to the level's hold
+# margin once it falls below half of it, and transitions with the level's
+# margins. On run F5's top this session's worst hold agreed with sign-off's
+# within 0.1 ps in the func mode at SS and FF, but in the shift mode at FF
+# it read -0.9 ps where sign-off read -3.0 ps: the port budgets' reference
+# register that each chose stood 2.1 ps apart (run J1). The floor of 3 ps
+# covers that.
 set round_margins [expr {[info exists level_round_margins] ? $level_round_margins : 1}]
-set eco_hold_floor 1.0
+set eco_hold_floor 3.0
 proc summary_line {text} {
   set summary [open $::env(REPAIR_SUMMARY) a]
   puts $summary [format "%-30s %s" $::label $text]
