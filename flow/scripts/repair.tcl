@@ -96,6 +96,16 @@ write_checkpoint $::env(REPAIR_OUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(REPAIR_OUT_SPEF)
-summary_line [format "%s: %d added, %d resized, %d moved by legalization; %d nets routed again (%d for DRT-1231) in %d s, %d router violations" \
+# Clock-tree cells among the resized and moved ones: the repair leaves the
+# tree alone, and this count shows it.
+set clock_cells 0
+foreach name [concat [dict get $changes resized] [dict get $changes moved]] {
+  foreach iterm [[[block] findInst $name] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      incr clock_cells
+    }
+  }
+}
+summary_line [format "%s: %d added, %d resized, %d moved by legalization, %d removed, %d clock-tree cells resized or moved; %d nets routed again (%d for DRT-1231) in %d s, %d router violations" \
   $judged [llength [dict get $changes added]] [llength [dict get $changes resized]] [llength [dict get $changes moved]] \
-  $routed [llength $extra] $seconds $violations]
+  [llength [dict get $changes removed]] $clock_cells $routed [llength $extra] $seconds $violations]
