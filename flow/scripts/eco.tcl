@@ -146,7 +146,8 @@ proc eco_route {touched drc_file iterations} {
       break
     }
     set blocked {}
-    foreach {line pin} [regexp -all -inline -line {DRT-1231\]?.*?pin (\S+)} "$text\n$message"] {
+    # [ERROR DRT-1231] Pin _22197_/B does not have access point
+    foreach {line pin} [regexp -all -inline -line -nocase {DRT-1231\]\s+Pin\s+(\S+)} "$text\n$message"] {
       lappend blocked $pin
     }
     if {[llength $blocked] == 0 || $attempt == 3} {
