@@ -124,9 +124,19 @@ proc eco_route {touched drc_file iterations} {
     if {$attempt > 1} {
       global_route -start_incremental
     }
+    # The incremental global route routes only the nets that it saw change.
+    # A net whose pins moved with a resized cell is not among them (run E1b:
+    # three such nets were left with neither guides nor wires), so each
+    # touched net has one of its pins taken off and put back, which marks it.
     dict for {name net} $touched {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+      }
+      set iterms [$net getITerms]
+      if {[llength $iterms] > 0} {
+        set iterm [lindex $iterms 0]
+        $iterm disconnect
+        $iterm connect $net
       }
     }
     set options [expr {[info exists ::level_congestion_iterations] ? [list -allow_congestion -congestion_iterations $::level_congestion_iterations] : {}}]

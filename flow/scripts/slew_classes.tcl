@@ -25,10 +25,13 @@ set classes [dict create]
 set lines {}
 foreach miss [session_slew_misses] {
   lassign $miss name slew limit
-  set pin [get_pins -quiet $name]
-  if {$pin eq {}} {
-    set sta_net [get_nets -quiet -of_objects [get_ports $name]]
+  # A top-level port is named alone; a pin with its instance.
+  set port [get_ports -quiet $name]
+  if {$port ne {}} {
+    set pin {}
+    set sta_net [get_nets -of_objects $port]
   } else {
+    set pin [get_pins $name]
     set sta_net [get_nets -of_objects $pin]
   }
   set net_name [get_full_name $sta_net]
@@ -55,6 +58,8 @@ foreach miss [session_slew_misses] {
   }
   if {[$net getSigType] eq "CLOCK" || $clocked} {
     set class clock
+  } elseif {$port ne {}} {
+    set class "top-level port net"
   } elseif {$partition} {
     set class "partition port net"
   } else {
