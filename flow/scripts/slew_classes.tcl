@@ -28,8 +28,9 @@ foreach miss [session_slew_misses] {
   # A top-level port is named alone; a pin with its instance.
   set port [get_ports -quiet $name]
   if {$port ne {}} {
+    # get_nets takes no port as its object; the port's net bears its name.
     set pin {}
-    set sta_net [get_nets -of_objects $port]
+    set sta_net [get_nets $name]
   } else {
     set pin [get_pins $name]
     set sta_net [get_nets -of_objects $pin]
