@@ -98,7 +98,8 @@ exists only as a plan. Runs are named as in the run records.
        changes against its 903 (it needed 1,101 against 859 after run T3's
        dirty route), and run F4's route stage 632 against 911. The top's
        final database of run F5 (no repair round after routing) needs 655
-       changes against its 888.
+       changes against its 888; run F6's (a 35% transition margin before
+       routing and two repair rounds after it) 176 against its 992.
    * - R9
      - The cell counts in the limits are twice the plan, so with the 1.5
        ratio a netlist three times the plan passes the size check.

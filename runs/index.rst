@@ -259,3 +259,116 @@ placement. The records below the table give the cause and fix of each.
      - 0, 0; top 0 (router), 0 (sign-off deck)
      - 2,995, 2,818; top 4,086
      - :doc:`f5_top_signoff`
+   * - J1
+     - rxe_cluster
+     - run F5's final database judged one corner a session, parasitics before the SDC: the flow agrees with sign-off within 0.1 ps in the func mode (hold -2.1 against -2.2 ps at FF), 2.1 ps apart in the shift mode
+     - +30.7 (SS)
+     - 0
+     - -2.1 (FF)
+     - not run
+     - not run
+     - 4,086
+     - :doc:`j1_judging`
+   * - A1
+     - rxe_cluster
+     - scratch: the detailed router's time on run F5's databases with the partitions' abstracts covered on M1 (to M4); an ECO of 95 nets routed in 1,544 s on eight threads and every other net kept its wires
+     - not run
+     - not run
+     - not run
+     - 0 (covered to M4)
+     - 2 after four ECO iterations
+     - 4,086
+     - :doc:`a1_abstract_cover`
+   * - R9
+     - rxe_cluster
+     - sign-off's routing group alone on run F5's layout with patience 8: the first of four strips had not ended after 116 minutes (stopped)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not ended
+     - 4,086
+     - :doc:`r9_routing_rules`
+   * - E1
+     - rxe_cluster
+     - the repair stage after routing on run F5's routed database (M1 covered), six threads on a loaded machine
+     - see record
+     - see record
+     - see record
+     - not run
+     - see record
+     - see record
+     - :doc:`e1_post_route_repair`
+   * - Q1
+     - rxe_context_store
+     - reading of the store's worst setup path in run F5's sign-off: bank 6's read data to the response registers
+     - +9.6 (sign-off, SS)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,818
+     - :doc:`q1_store_setup`
+   * - F6
+     - rxe_cluster
+     - the top from synthesis with the covered abstracts, the trunk fix, the 35% transition margin and two repair rounds after routing, on run F4's partitions; route stage 3,986 s (F5: 8,238 s); sign-off in both modes: timing met everywhere, 6 transition misses at SS
+     - +14.5 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, worst over every corner and mode); +2.3 (flat timing, FF)
+     - 0 outside partition pins
+     - 0 (router)
+     - 4,369
+     - :doc:`f6_top_covered_abstracts`
+
+Closing table: the top's misses of run F5 by class
+==================================================
+
+Each class of what run F5's sign-off found at the top, its cause, the fix
+and what run F6 shows after it. Counts are sign-off's unless the row says
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - count at run F5
+     - cause
+     - fix
+     - count after
+     - run
+   * - hold
+     - 1 endpoint: -2.2 ps at FF (func), -3.0 ps (shift)
+     - the flow judged and repaired hold in sessions with SS and FF loaded and the SDC read before the parasitics, so the port budgets' reference register was another than sign-off's (+2.5 ps where sign-off read -2.2); no repair ran after routing
+     - judging one corner a session with the parasitics first (judge.tcl); the repair stage after routing with a hold step at FF (repair.sh)
+     - 0: hold met at every corner in both modes
+     - J1, F6
+   * - transition, clock
+     - 2 pins (``wire21102/A`` 137 ps at SS, the divider gate's clock pin 101.6 ps at TT)
+     - the trunk's buffers, legalized off the store, left one 136 um wire
+     - the trunk buffered again on legal places after the tree (cts_gates.tcl)
+     - 0 clock pins
+     - F6
+   * - transition, data
+     - 82 pins at SS
+     - placement's repair buffers (BUFx2, BUFx3) drive 47 to 84 um each; extracted, they came up to 1.5 times the 80 ps that the repair aimed at on global routes
+     - repair 35% below the limit at the top, and a transition step after routing
+     - 4 pins on two nets, buffered again by each repair round after routing and each time the new BUFx2 stood 130 um from its load (207 ps at SS)
+     - F6
+   * - transition, partition and top-level ports
+     - 2 pins (the store's ``tbl_double_errors[0]``)
+     - a partition's output driving a long net across the band
+     - the transition step after routing; it buffered the store's ``ctx_req_data[131]`` in run F6 but passed over the two below in both rounds (not traced)
+     - 2 pins: lane 2's ``ctx_req_data[169]`` into the store (140.7 ps), the output port ``cfg_bresp[1]`` (126.4 ps)
+     - F6
+   * - routing rule item
+     - time-out after 90 minutes (patience 3)
+     - the partitions' abstracts held 3.6 million M1 shapes, which the check's router loads for every window
+     - the covered abstracts (coarsen.tcl)
+     - see :doc:`r9_routing_rules`
+     - R9, F6
+   * - route time
+     - 8,238 s route stage, 7,459 s of it detailed routing
+     - the same shapes, in every worker of every iteration
+     - the covered abstracts
+     - 3,986 s, 1,833 s of it detailed routing
+     - A1, F6

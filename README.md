@@ -2,32 +2,32 @@
 
 The RXE cluster scans network payload for bounded-repetition regular expressions at 25.6 Gb/s. It runs a 64-state DFA over 16 byte classes whose transition records carry counter guards, so a rule such as `x{n,m}` costs one 11-bit counter instead of thousands of states. Four lanes scan one byte a cycle each at 800 MHz, each lane interleaving two flows, and a shared context store parks the state of 2,048 flows between segments. It is built in ASAP7 as three hardened levels: `rxe_lane` (placed four times), `rxe_context_store` and the top `rxe_cluster`, with 24 SRAM macros in all.
 
-The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5). The top now goes through the flow to GDS and has a whole sign-off run in both modes of the flow's own final database: `make signoff` started from a clean checkout of commit 65ec74a (run F4) and, stopped by the end of a session in the top's repair round, was resumed on the same clone and build at commit 48b3a98, where the content signatures kept the partitions and rebuilt the top from synthesis (run F5). In it the top meets setup at every corner (+30.7 ps at SS), its IR drop (0.99% on VDD) and scan ends are within limits, and 24 checks pass, DRC, LVS, mutants and coverage among them; it misses hold by 2.2 ps (3.0 ps in the shift mode) on one input-port path at FF and the transition limit on 86 pins at SS, and the routing rule item had not finished after 90 minutes (SIGNOFF FAIL, on those and on three pending rows that no longer failed and are now removed; each miss stands in `signoff/pending`). See Open items. RTL freeze is declared at commit 736e93c (see below).
+The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5). The top goes through the flow to GDS; its last whole sign-off run of a clean-checkout build is run F5's (SIGNOFF FAIL on one hold path, 86 transition pins and the routing rule item's time-out). Run F6 built the top again from synthesis with this pass's flow (covered partition abstracts, the clock trunk buffered again, a 35% transition margin, judging one corner a session and two repair rounds after routing) on run F4's partitions, in a fresh clone whose partition signatures were written again outside the stages (see its record): its route stage took 3,986 s instead of 8,238 s, and its sign-off run meets setup and hold at every corner in both modes; it leaves 6 transition misses at SS, which stand in `signoff/pending`, and its sign-off's DRC had not ended when this pass landed. Its routing rule item now ends, in 44 minutes, and passes. RTL freeze is declared at commit 736e93c (see below).
 
-![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run F5, the flow's final database)](runs/img/rxe_cluster_final.png)
+![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run F6, the flow's final database)](runs/img/rxe_cluster_final.png)
 
 ## Targets and results
 
-Every timing and power figure rests on the typical-only SRAM model, so it is an estimate. Runs are described in [runs/index.rst](runs/index.rst). Partition figures come from the clean checkout of commit 3ff0c0f (run F2: two whole `signoff run`s and the layout check on the same databases; run F4 rebuilt them to the same sign-off figures and run F5 signed them off again), the bench and mutant figures from those sign-off runs, and the top's from run F5, the whole sign-off run of the flow's own final database, unless a row names another run.
+Every timing and power figure rests on the typical-only SRAM model, so it is an estimate. Runs are described in [runs/index.rst](runs/index.rst). Partition figures come from the clean checkout of commit 3ff0c0f (run F2: two whole `signoff run`s and the layout check on the same databases; run F4 rebuilt them to the same sign-off figures and run F5 signed them off again), the bench and mutant figures from those sign-off runs. The top's figures come from run F6 (this pass's flow on run F4's partitions, its sign-off run in both modes, DRC not ended at landing) where a row names it, else from run F5, the whole sign-off run of a clean-checkout build.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | scan rate, sustained workload | at least 25.6 Gb/s | 25.600 Gb/s (4.000 bytes a cycle over 4,006 cycles) | B1, S2, S3 |
-| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +9.6 ps, hold +5.9 ps (sign-off); top setup +30.7 ps at SS, hold -2.2 ps on one input-port path at FF (sign-off; flat timing setup +9.6 ps, hold -2.4 ps): miss | F2, F5 |
-| control and scan clocks | 400 MHz divided, 100 MHz shift | shift mode timed by sign-off at every level; the top's ctl_clk is built behind the divider's gate; at the top, sign-off finds hold -3.0 ps in the shift mode on the same port path, flat timing -1.7 ps | F2, C1, F5 |
+| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +9.6 ps, hold +5.9 ps (sign-off); top: every setup and hold item met at SS, TT and FF in both modes, worst setup +14.5 ps and worst hold +4.6 ps (sign-off of run F6; flat timing setup +9.6 ps at SS, hold +2.3 ps at FF). Run F5 missed hold by 2.2 ps on one input-port path | F2, F6 |
+| control and scan clocks | 400 MHz divided, 100 MHz shift | shift mode timed by sign-off at every level; the top's ctl_clk is built behind the divider's gate; the top meets hold in the shift mode at every corner (sign-off of run F6; flat timing +2.3 ps at FF) | F2, C1, F6 |
 | uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC | |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
-| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 86 pins over at SS, 2 at TT, 1 at FF, worst 137 ps (sign-off, no repair round after routing): miss | F2, F5 |
-| hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%, top 5.19% | F2, F5 |
-| B0 pre-count | 3% of instances | lane 24 of 587, store 146 of 594 changes, top 655 of 888 | F2, F5 |
-| SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 5.76% of cells | F2, F5 |
+| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 6 pins over at SS, 4 at TT and 4 at FF, worst 207 ps (sign-off of run F6; run F5: 86 at SS): miss | F2, F6 |
+| hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%, top 5.90% | F2, F6 |
+| B0 pre-count | 3% of instances | lane 24 of 587, store 146 of 594 changes, top 176 of 992 (run F5: 655 of 888) | F2, F6 |
+| SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 7.81% of cells | F2, F6 |
 | starting utilization | lane 52%, store 50% | lane 53.1%, store 51.8%; top 77.2% over its L (80,358 um2 of core, partitions counted as macros) | P1, P2, T4 |
-| plain channels at the top | at most 12 um | 11.98, 9.98 and 9.99 um (layout check); the dispatcher band (27 um) is the marked band for top logic | T4, F5 |
-| top's layout | a GDS and a whole sign-off run in both modes | GDS written by the flow; whole sign-off run in both modes of the flow's final database ended (SIGNOFF FAIL): 24 checks pass, DRC (0 violations on the 193 windows drawn), LVS, mutants and IR among them; hold, slew and the routing rule item's time-out miss; all misses in `signoff/pending` | F5 |
-| skew at port registers | within 5% of the period (62.5 ps) of the mean of all port registers (flat timing, func mode) | top 24.6 ps at SS and 16.6 ps at FF; lanes 18.5 to 27.0 ps, store 16.6 ps at SS | F5 |
+| plain channels at the top | at most 12 um | 11.98, 9.98 and 9.99 um (layout check); the dispatcher band (27 um) is the marked band for top logic | T4, F6 |
+| top's layout | a GDS and a whole sign-off run in both modes | GDS written by the flow; whole sign-off run in both modes of run F5's final database ended (SIGNOFF FAIL, DRC 0 violations on the 193 windows drawn); run F6's: timing, LVS, IR, routing (the rule item now ends, in 44 minutes) and every other check pass but transition; its DRC had not ended at landing | F5, F6 |
+| skew at port registers | within 5% of the period (62.5 ps) of the mean of all port registers (flat timing, func mode) | top 40.8 ps at SS and 33.0 ps at FF; lanes 14.3 to 28.1 ps, store 16.0 ps at SS | F6 |
 | routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
-| static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33%; top 0.99% on VDD, 0.97% on VSS (run T4's 2.29% fixed) | F2, F5 |
-| planned cells | lane 15,000, store 13,500, top 18,000 (corrected plan) | 14,877, 13,516, 18,108 at synthesis; 19,570, 19,816 and 29,626 placed, 127,722 in the cluster | F2, F5 |
+| static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33%; top 0.99% on VDD, 0.97% on VSS (run F5); run F6's top passes too | F2, F5, F6 |
+| planned cells | lane 15,000, store 13,500, top 18,000 (corrected plan) | 14,877, 13,516, 18,108 at synthesis; 19,570, 19,816 and 33,076 placed, 131,172 in the cluster (run F5: 29,626 and 127,722) | F2, F6 |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 96.7% and 90%, store 93.3% and 75%; top 96.7% and 90% | F2, F5 |
 | coverage | 90% of lines and branches | lane 100% and 99.3%, store 100% and 95.3%, top 99.42% and 98.21%, no exclusions | F2, F5 |
 | scan chains | every flop but the synchronizers, balanced within 10% | every level's final netlist shifts through every chain, the top's ten chains (2,257 to 2,258 flops) through all five partitions; no chain ends on a synchronizer stage | F2, F5 |
@@ -39,18 +39,16 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 
 ## Open items
 
-- The top misses hold by 2.2 ps at FF in the func mode and 3.0 ps in the shift mode on one path, the input port `in_tid[5]` to `u_dispatcher.beat_flow[5]` (sign-off of run F5; flat timing -2.4 ps). The port's budget counts from a clock arrival of 394.6 ps at FF (flat timing), and that register is clocked at 448.6 ps. The flow's own session read +2.5 ps at FF on the same database; where the two part has not been traced (the flow loads SS and FF in one session, see the next item).
-- The flow's sessions load SS and FF together, and there the generated ctl_clk takes the slow corner's source latency at FF too: 175 ps against 109 ps with FF alone, measured in a scratch session on the clock tree of run T1; loaded as one mode for each corner (define_scene -mode), the FF figure was right. Hold repair at the top therefore pads paths into ctl_clk registers that sign-off, one corner at a time, does not see, and may judge others differently from sign-off, as above; the top's hold buffers stay within 8% regardless (5.19%, run F5).
-- The top has 86 transition misses at SS, 2 at TT and 1 at FF (sign-off of run F5; worst `wire21102/A` at 137 ps, one of the two at TT the divider gate's clock pin at 101.6 ps), what detailed routing left after the route stage's repair with a 20% margin on global routes.
-- No repair round runs after detailed routing at the top (`level_repair_rounds 0` since commit 48b3a98). A round routes the whole die again, whatever it changed: in run F4 the first round moved 58 cells, and its detailed routing took 49 minutes for its first iteration (1,099 violations) and stood at 258 violations 42 minutes into its second. The B0 ECO meets the same cost; routing only the changed nets is not solved yet.
-- The routing rule item of the top's sign-off run had not finished its first strip after 90 minutes (patience 3) on run F5's layout, as on run T4's; the router's own check leaves 0 violations and DRC passes (on the 193 of 962 windows that the check drew). It needs a run on its own with more patience.
-- `make signoff` ran from a clean checkout across two sessions: run F4 (commit 65ec74a) built and signed off both partitions and routed the top, and run F5 resumed it on the same clone and build at commit 48b3a98, where the content signatures rebuilt only the top (from synthesis) and the sign-off runs. Run F5 alone took 15,453 s, with the partitions' layouts of run F4 (4,385 s from the clean checkout). In one session the whole target does not fit: the top's route stage alone takes 8,238 s on twelve threads and its sign-off run 95 minutes.
-- The top's setup after routing rests on repairing it to 45 ps on the estimates (`level_setup_margin` of the top, commit 48b3a98): in run F4, with 20 ps, the dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) lost 37.8 ps from global route to the extracted layout and failed by 17.7 ps. If later changes take that margin away, the path calls for an RTL change (a pipeline stage or a shallower compare), which the freeze admits with that report line.
-- Flat timing judges the port registers' skew in the func mode only: in the shift mode the clock gates' test enable is held at 1 and OpenSTA passes no clock edge through them. With the partitions' clock pins delayed by the buffers of commit b066189 the top's port registers stand 24.6 ps from the mean at SS and 16.6 ps at FF (run F5; 69.0 ps at SS in run F4).
-- The top's routes may use free tracks over the store's upper rows; sign-off extracts flat, but the store's own views do not see that coupling.
-- The flow's reported worst slack is the first path group's worst path when no path violates (at the top, the reset bound's 1,020.8 ps). Sign-off's figures are the ones that count.
-- The store's setup slack is +9.6 ps; B0 must not spend it. Both partitions' hold (+6.3 and +5.9 ps at sign-off) is below the B0 stepping's 10 ps.
+- Run F6's top (sign-off of commit 72fcc2c's flow on run F4's partitions) leaves 6 transition misses at SS, 4 at TT and 4 at FF: two nets that the second repair round after routing buffered with a BUFx2 130 um from its load (worst `wire27901/A` at 207 ps at SS), lane 2's output `ctx_req_data[169]` into the store (140.7 ps) and the output port `cfg_bresp[1]` (126.4 ps). In each round `repair_design` buffered the two nets again, and each time the new BUFx2 stood 130 um from its load (whether the buffering or the legalization after it put it there was not traced); both rounds left the port and partition nets (why was not traced). See runs F6 and the closing table in `runs/index.rst`.
+- The repair after routing routes only the nets whose pins changed, and the router keeps every other net's wires in its first iteration (run A1c: all 30,492 other nets the same), but its later iterations rip up neighbours of new violations: in run F6's repair 63 untouched nets were routed again, four of them clock nets. Holding the other wires (special nets in a scratch session, the changed wiring spliced back) is not written. A step costs 8 to 16 minutes at the top on twelve threads, since the router passes over the whole die.
+- The flow's stages before routing still judge and repair with SS and FF in one session and the SDC read before any parasitics (the port budgets' reference register then differs from sign-off's); the repair after routing judges as sign-off does (run J1). In the shift mode the flow's sessions leave 951 of the top's 3,770 registers without a scan_clk arrival (their clock gates' test enable is held at 1, which OpenSTA does not pass), so the reference register there still differs from sign-off's by about 2 ps; hold after routing is repaired to 3 ps in the func mode for it.
+- The top was not yet built with this pass's flow from a clean checkout: run F6's partitions are run F4's layouts, their signatures written again outside the stages, and a partition built by this flow from scratch runs the new repair stage. `make signoff` from an empty build with the covered abstracts is the next release run.
+- The store's setup slack is +9.6 ps, on bank 6's read data to the response registers (run Q1): the far bank, the SRAM's clock 67 ps late behind its hold buffer, and seven repair buffers that detour on the last net. Not changed in this pass. Both partitions' hold (+6.3 and +5.9 ps at sign-off) is below the B0 stepping's 10 ps.
+- The top's setup after routing rests on repairing it to 45 ps on the estimates (`level_setup_margin` of the top, commit 48b3a98): in run F4, with 20 ps, the dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) lost 37.8 ps from global route to the extracted layout. If later changes take that margin away, the path calls for an RTL change (a pipeline stage or a shallower compare), which the freeze admits with that report line.
+- Flat timing judges the port registers' skew in the func mode only, for the same reason as the shift-mode item above.
+- The top's routes may use free tracks over the partitions' upper layers (M5 and up; M1 to M4 are covered in the abstracts since commit ed9c1ee); sign-off extracts flat, but the partitions' own views do not see that coupling.
 - The B0 ECO stage and the hand-off views are not written yet.
+- CI with coverage was timed only on a loaded machine (2,228 s, see Build and test).
 - One flow sending back to back scans at 0.46 byte a cycle, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
 - Two scheduler faults planted in a scratch copy are caught by the protocol models but by no bench run, because the design never produces the timing that exposes them (see run B1).
@@ -83,7 +81,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-A clean clone passes it in 14 to 27 minutes, the longer with a build of the top running beside it. It runs `signoff run --only lock,design,bench,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
+A clean clone of commit f20894e passed it in 2,228 s (37 minutes) beside a build of the top and an ECO run, on a machine loaded to about 25 threads on 15 cores; with coverage added it had not been timed on an idle machine (before it, 14 to 27 minutes, the longer with a build of the top running beside it). It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
 
 Other targets:
 
