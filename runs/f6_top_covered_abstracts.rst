@@ -1,7 +1,7 @@
 F6: the top with covered abstracts, the trunk fix, the 35% transition margin and repair after routing
 ======================================================================================================
 
-Run F6 builds the top with this session's flow changes on the partitions'
+Run F6 builds the top with this pass's flow changes on the partitions'
 layouts of run F4 (the layouts that runs F4 and F5 signed off), in a fresh
 clone of commit f20894e outside the working tree (``env -i``, an empty
 ``HOME``), with ``make rxe_cluster-finish``.
@@ -10,7 +10,7 @@ How the partitions were kept
 ----------------------------
 
 The clone's ``build/rxe_lane`` and ``build/rxe_context_store`` are copies of
-run F4's (``cp -a``). This session's commits change scripts that the
+run F4's (``cp -a``). This pass's commits change scripts that the
 partitions' clock tree, route, repair and finishing stages read
 (``corners.tcl``, the repair stage), so their content signatures no longer
 matched. They were written again outside the stages (``make build/LEVEL/sig/STAGE.sig``
@@ -24,7 +24,7 @@ repair stage would be the new one (run F4's repair rounds of the store are
 kept here). The release run rebuilds everything.
 
 The clone moved from f20894e to 26bdac3, 279a373 and 72fcc2c while the top's
-synthesis to clock-tree stages ran (pulled before the repair stage began);
+synthesis to route stages ran (each pulled before the repair stage began);
 those commits change only the repair stage's scripts, which this run first
 read at its repair stage.
 

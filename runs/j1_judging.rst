@@ -108,11 +108,11 @@ In the func mode both corners agree with sign-off within 0.1 ps. In the
 shift mode setup agrees, but hold differs by 1.9 ps at SS and 2.1 ps at
 FF (-0.9 ps where sign-off read -3.0 ps on the same path at FF): the two sessions chose different reference registers for the
 port budgets (sign-off ``u_match_merge.buffer[330]``, clocked at 401.2 ps;
-this session one clocked at 403.3 ps). Parasitics are not the cause: the
+the flow's session one clocked at 403.3 ps). Parasitics are not the cause: the
 same session with sign-off's own FF SPEF of run F5 read -0.9 ps again. The
 mean differs: in the shift mode the clock gates' test enable is held at 1,
 and OpenSTA passes no clock edge through a gate held so (``signoff help
-closing``), so in this session only 2,819 of the top's 3,770 register clock
+closing``), so in the flow's session only 2,819 of the top's 3,770 register clock
 pins have a scan_clk arrival, where sign-off times them all. The same holds
 for flat timing's skew item (README, open items). The repair after routing
 therefore repairs real hold misses to 3 ps rather than to 0
