@@ -113,7 +113,9 @@ Sign-off
 
 ``make signoff-rxe_cluster`` (the whole run, both modes, twelve threads)
 on the clone's build, with the pending list of commit 1e1c24a (the run F5
-rows), from 06:06 UTC. Lines from ``build/signoff-rxe_cluster.log``:
+rows), from 06:06 UTC: SIGNOFF FAIL, 24 checks passed, failed routing,
+slack, levels and record, electrical open. Lines from
+``build/signoff-rxe_cluster.log``:
 
 .. list-table::
    :header-rows: 1
@@ -133,7 +135,11 @@ rows), from 06:06 UTC. Lines from ``build/signoff-rxe_cluster.log``:
    * - mutants, coverage, bench, gatesim, rtl, equiv, structure, crossings, grid, placement, macros, clocks, exceptions, constrained, sdc, corners, parasitics, size, design
      - pass
    * - drc
-     - had not ended when this record was written (its windows were being checked from 06:29); the run ends with the session
+     - pass, 4,487 s: 0 violations on the 193 of the die's 962 windows that the deck drew
+   * - levels
+     - FAIL: "rxe_lane: no run of its own has judged this GDS", and the same for the store: the clone holds the partitions' builds of run F4 but not their sign-off runs (runs F4 and F5 judged those GDS files in run F4's clone)
+   * - record
+     - FAIL against ``runs/signoff.csv`` (run F5's figures): cell area 4,231.6 against 3,948.7 um2, wire length 354,070 against 345,860 um, power 6.53 against 123.44 mW. Without the partitions' own sign-off runs the top's power counts its own cells only: 6.53 mW plus the partitions' figures of run F2 (four lanes at 20.16 mW, the store at 36.47 mW) is 123.7 mW
    * - lock, antenna, frozen, rebuilt
      - N/A (the clone has no lock to compare; the kit has no antenna rules; nothing is frozen or rebuilt)
 

@@ -281,7 +281,7 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`a1_abstract_cover`
    * - R9
      - rxe_cluster
-     - sign-off's routing group alone on run F5's layout with patience 8: the first of four strips had not ended after 116 minutes (stopped)
+     - sign-off's routing group alone on run F5's layout with patience 8: the first strip (to 109.4 of 364.9 um) had not ended after 116 minutes (stopped)
      - not run
      - not run
      - not run
@@ -311,12 +311,12 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`q1_store_setup`
    * - F6
      - rxe_cluster
-     - the top from synthesis with the covered abstracts, the trunk fix, the 35% transition margin and two repair rounds after routing, on run F4's partitions; route stage 3,986 s (F5: 8,238 s); sign-off in both modes: timing met everywhere, 6 transition misses at SS
+     - the top from synthesis with the covered abstracts, the trunk fix, the 35% transition margin and two repair rounds after routing, on run F4's partitions; route stage 3,986 s (F5: 8,238 s); whole sign-off run in both modes: timing, DRC, LVS, IR and the routing rule item pass, 6 transition misses at SS; SIGNOFF FAIL also on stale pending rows, levels (no partition sign-off in the clone) and record
      - +14.5 (sign-off, SS)
      - 0
      - +4.6 (sign-off, worst over every corner and mode); +2.3 (flat timing, FF)
      - 0 outside partition pins
-     - 0 (router)
+     - 0 (router); 0 (sign-off deck)
      - 4,369
      - :doc:`f6_top_covered_abstracts`
 

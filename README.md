@@ -2,13 +2,13 @@
 
 The RXE cluster scans network payload for bounded-repetition regular expressions at 25.6 Gb/s. It runs a 64-state DFA over 16 byte classes whose transition records carry counter guards, so a rule such as `x{n,m}` costs one 11-bit counter instead of thousands of states. Four lanes scan one byte a cycle each at 800 MHz, each lane interleaving two flows, and a shared context store parks the state of 2,048 flows between segments. It is built in ASAP7 as three hardened levels: `rxe_lane` (placed four times), `rxe_context_store` and the top `rxe_cluster`, with 24 SRAM macros in all.
 
-The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5). The top goes through the flow to GDS; its last whole sign-off run of a clean-checkout build is run F5's (SIGNOFF FAIL on one hold path, 86 transition pins and the routing rule item's time-out). Run F6 built the top again from synthesis with this pass's flow (covered partition abstracts, the clock trunk buffered again, a 35% transition margin, judging one corner a session and two repair rounds after routing) on run F4's partitions, in a fresh clone whose partition signatures were written again outside the stages (see its record): its route stage took 3,986 s instead of 8,238 s, and its sign-off run meets setup and hold at every corner in both modes; it leaves 6 transition misses at SS, which stand in `signoff/pending`, and its sign-off's DRC had not ended when this pass landed. Its routing rule item now ends, in 44 minutes, and passes. RTL freeze is declared at commit 736e93c (see below).
+The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5). The top goes through the flow to GDS; its last whole sign-off run of a clean-checkout build is run F5's (SIGNOFF FAIL on one hold path, 86 transition pins and the routing rule item's time-out). Run F6 built the top again from synthesis with this pass's flow (covered partition abstracts, the clock trunk buffered again, a 35% transition margin, judging one corner a session and two repair rounds after routing) on run F4's partitions, in a fresh clone whose partition signatures were written again outside the stages (see its record): its route stage took 3,986 s instead of 8,238 s, and its sign-off run meets setup and hold at every corner in both modes; it leaves 6 transition misses at SS, which stand in `signoff/pending`. Its routing rule item now ends, in 44 minutes, and passes, and DRC and LVS pass. That run's verdict is SIGNOFF FAIL on those transition pins (open), on the hold and routing rows of `signoff/pending` under which nothing failed any more (now removed), on `levels` (the clone held the partitions' builds but not their own sign-off runs) and on `record` (`runs/signoff.csv` holds run F5's figures). RTL freeze is declared at commit 736e93c (see below).
 
 ![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run F6, the flow's final database)](runs/img/rxe_cluster_final.png)
 
 ## Targets and results
 
-Every timing and power figure rests on the typical-only SRAM model, so it is an estimate. Runs are described in [runs/index.rst](runs/index.rst). Partition figures come from the clean checkout of commit 3ff0c0f (run F2: two whole `signoff run`s and the layout check on the same databases; run F4 rebuilt them to the same sign-off figures and run F5 signed them off again), the bench and mutant figures from those sign-off runs. The top's figures come from run F6 (this pass's flow on run F4's partitions, its sign-off run in both modes, DRC not ended at landing) where a row names it, else from run F5, the whole sign-off run of a clean-checkout build.
+Every timing and power figure rests on the typical-only SRAM model, so it is an estimate. Runs are described in [runs/index.rst](runs/index.rst). Partition figures come from the clean checkout of commit 3ff0c0f (run F2: two whole `signoff run`s and the layout check on the same databases; run F4 rebuilt them to the same sign-off figures and run F5 signed them off again), the bench and mutant figures from those sign-off runs. The top's figures come from run F6 (this pass's flow on run F4's partitions, its whole sign-off run in both modes) where a row names it, else from run F5, the whole sign-off run of a clean-checkout build.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 7.81% of cells | F2, F6 |
 | starting utilization | lane 52%, store 50% | lane 53.1%, store 51.8%; top 77.2% over its L (80,358 um2 of core, partitions counted as macros) | P1, P2, T4 |
 | plain channels at the top | at most 12 um | 11.98, 9.98 and 9.99 um (layout check); the dispatcher band (27 um) is the marked band for top logic | T4, F6 |
-| top's layout | a GDS and a whole sign-off run in both modes | GDS written by the flow; whole sign-off run in both modes of run F5's final database ended (SIGNOFF FAIL, DRC 0 violations on the 193 windows drawn); run F6's: timing, LVS, IR, routing (the rule item now ends, in 44 minutes) and every other check pass but transition; its DRC had not ended at landing | F5, F6 |
+| top's layout | a GDS and a whole sign-off run in both modes | GDS written by the flow; whole sign-off run in both modes of run F5's final database ended (SIGNOFF FAIL, DRC 0 violations on the 193 windows drawn); run F6's: timing, DRC (0 violations on the 193 windows drawn), LVS, IR, routing (the rule item now ends, in 44 minutes) and every design check pass but transition (SIGNOFF FAIL also on stale pending rows, `levels` and `record`, see the status above) | F5, F6 |
 | skew at port registers | within 5% of the period (62.5 ps) of the mean of all port registers (flat timing, func mode) | top 40.8 ps at SS and 33.0 ps at FF; lanes 14.3 to 28.1 ps, store 16.0 ps at SS | F6 |
 | routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
 | static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33%; top 0.99% on VDD, 0.97% on VSS (run F5); run F6's top passes too | F2, F5, F6 |
