@@ -114,15 +114,42 @@ proc eco_touched_nets {} {
   return $touched
 }
 
-# Routes the touched nets again. The detailed router can stop on a pin that
-# it finds no access to (DRT-1231) on a net that the change did not touch.
-# A router that stops so has already taken the wires of every other net out
-# of the database (run G1: the store kept 34 of 20,556), so the step stops
-# too: the blocked nets go to ECO_BLOCKED_FILE, and the step is run again
-# from its input with them in ECO_EXTRA_NETS (repair.sh), their wires
-# destroyed from the start. Returns {nets routed, router violations, nets
-# added for DRT-1231}.
+# Routes the touched nets again, in one of two modes: the level's
+# level_eco_route, or ECO_ROUTE in the environment.
+#
+# touched: only the touched nets lose their wires; the detailed router is
+# given guides for them alone and keeps every other net's wires. Where it
+# ends with violations, the nets that its markers name are taken up as well
+# (wires destroyed, routed globally and in detail again together with the
+# touched nets), up to twice; where violations still stand, every net is
+# routed again as below, and the result says so. In the store's SRAM pin
+# channels the router could not move the untouched neighbours of new hold
+# buffers (run G1: 6, then 498, 2,534 and 3,281 violations in four steps).
+#
+# all: every signal net loses its wires and keeps its guides, and the
+# detailed router routes the whole level again from the guides. On the
+# store this takes about as long as one incremental step (run G1: the route
+# stage's detailed routing 1,225 s on four threads, its ECO steps 1,115 to
+# 3,503 s).
+#
+# The detailed router can stop on a pin that it finds no access to
+# (DRT-1231) on a net that the change did not touch. A router that stops so
+# has already taken the wires of every other net out of the database (run
+# G1: the store kept 34 of 20,556), so the step stops too: the blocked nets
+# go to ECO_BLOCKED_FILE, and the step is run again from its input with them
+# in ECO_EXTRA_NETS (repair.sh), their wires destroyed from the start.
+# Returns {nets routed, router violations, nets added for DRT-1231, how}.
 proc eco_route {touched drc_file iterations} {
+  set mode touched
+  if {[info exists ::level_eco_route]} {
+    set mode $::level_eco_route
+  }
+  if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) ne ""} {
+    set mode $::env(ECO_ROUTE)
+  }
+  if {$mode ni {touched all}} {
+    error "eco_route: mode must be touched or all, not $mode"
+  }
   set extra {}
   if {[info exists ::env(ECO_EXTRA_NETS)] && [file exists $::env(ECO_EXTRA_NETS)]} {
     foreach name [split [string trim [read_text $::env(ECO_EXTRA_NETS)]] "\n"] {
@@ -134,7 +161,10 @@ proc eco_route {touched drc_file iterations} {
     }
   }
   set pending $touched
-  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+  set routed_set $touched
+  set neighbour_rounds 0
+  set how {}
+  for {set attempt 1} {$attempt <= 5} {incr attempt} {
     if {$attempt > 1} {
       global_route -start_incremental
     }
@@ -143,6 +173,16 @@ proc eco_route {touched drc_file iterations} {
     # three such nets were left with neither guides nor wires), so each
     # touched net has one of its pins taken off and put back, which marks it.
     # A later attempt marks every pin of the nets that it routes again.
+    # In the mode all, a net of two or more pins without guides is marked too.
+    if {$mode eq "all"} {
+      foreach net [[block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0 &&
+            [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![dict exists $pending [$net getName]]} {
+          dict set pending [$net getName] $net
+          dict set routed_set [$net getName] $net
+        }
+      }
+    }
     dict for {name net} $pending {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -158,27 +198,43 @@ proc eco_route {touched drc_file iterations} {
     }
     set options [expr {[info exists ::level_congestion_iterations] ? [list -allow_congestion -congestion_iterations $::level_congestion_iterations] : {}}]
     global_route -end_incremental {*}$options
-    # The router is given no guide for a net that keeps its wires. The guides
-    # go back after it: the incremental global route of a later ECO passes
-    # over a net that has none, even when its pins change (run M1: a port
-    # buffer swapped for a larger one in a database whose untouched nets had
-    # lost their guides was left with neither guides nor wires).
     set unguided {}
     set kept_guides {}
-    foreach net [[block] getNets] {
-      if {![dict exists $pending [$net getName]]} {
-        foreach guide [$net getGuides] {
-          lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
-            [$guide isJumper] [$guide isConnectedToTerm]]
-          odb::dbGuide_destroy $guide
+    if {$mode eq "all"} {
+      # Every net keeps its guides and loses its wires.
+      foreach net [[block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+          continue
         }
-      } elseif {[llength [$net getGuides]] == 0} {
-        lappend unguided [$net getName]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+          lappend unguided [$net getName]
+        }
+      }
+    } else {
+      # The router is given no guide for a net that keeps its wires. The
+      # guides go back after it: the incremental global route of a later ECO
+      # passes over a net that has none, even when its pins change (run M1: a
+      # port buffer swapped for a larger one in a database whose untouched
+      # nets had lost their guides was left with neither guides nor wires).
+      foreach net [[block] getNets] {
+        if {![dict exists $pending [$net getName]]} {
+          foreach guide [$net getGuides] {
+            lappend kept_guides [list $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+              [$guide isJumper] [$guide isConnectedToTerm]]
+            odb::dbGuide_destroy $guide
+          }
+        } elseif {[llength [$net getGuides]] == 0} {
+          lappend unguided [$net getName]
+        }
       }
     }
     if {[llength $unguided] > 0} {
-      puts "eco: attempt $attempt: [llength $unguided] nets without global route guides: [lrange $unguided 0 9]"
+      puts "eco: attempt $attempt ($mode): [llength $unguided] nets without global route guides: [lrange $unguided 0 9]"
     }
+    puts "eco: attempt $attempt: detailed routing, mode $mode, [dict size $pending] nets given"
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $drc_file -droute_end_iter $iterations -verbose 1} message]
     set text [utl::teeStringEnd]
@@ -187,13 +243,6 @@ proc eco_route {touched drc_file iterations} {
       set guide [odb::dbGuide_create $net $layer $via_layer $box $congested]
       $guide setIsJumper $jumper
       $guide setIsConnectedToTerm $connected
-    }
-    # A touched net can come out of the detailed router with no wire and no
-    # message (run M1: the two nets of a buffer that was swapped for a larger
-    # one at the top); it is routed again in the next attempt.
-    set unrouted [eco_unrouted $touched]
-    if {!$failed && [llength $unrouted] == 0} {
-      break
     }
     set blocked {}
     # [ERROR DRT-1231] Pin _22197_/B does not have access point
@@ -218,23 +267,66 @@ proc eco_route {touched drc_file iterations} {
       }
       error "ECO-BLOCKED: the detailed router found no access to [llength $blocked] pins: [lrange $blocked 0 9]"
     }
-    if {$attempt == 3} {
-      error "[llength $unrouted] nets of the ECO have no wire after detailed routing: [lrange $unrouted 0 9]"
+    # A touched net can come out of the detailed router with no wire and no
+    # message (run M1: the two nets of a buffer that was swapped for a larger
+    # one at the top); it is routed again in the next attempt.
+    set unrouted [eco_unrouted $routed_set]
+    set violations [regexp -all {violation type} [read_text $drc_file]]
+    if {[llength $unrouted] == 0 && $violations == 0} {
+      break
     }
-    set pending [dict create]
-    foreach name $unrouted {
-      dict set pending $name [dict get $touched $name]
+    if {$attempt == 5 || ($mode eq "all" && [llength $unrouted] == 0)} {
+      break
     }
     if {[llength $unrouted] > 0} {
       puts "eco: attempt $attempt left [llength $unrouted] nets without wire: [lrange $unrouted 0 9]"
+      set pending [dict create]
+      foreach name $unrouted {
+        dict set pending $name [dict get $routed_set $name]
+      }
+      continue
     }
+    if {$neighbour_rounds < 2} {
+      # The nets that the markers name are taken up with the nets routed so far.
+      incr neighbour_rounds
+      set neighbours [eco_marker_nets $drc_file]
+      set added 0
+      foreach name $neighbours {
+        if {![dict exists $routed_set $name]} {
+          dict set routed_set $name [[block] findNet $name]
+          incr added
+        }
+      }
+      set pending $routed_set
+      lappend how "$violations violations after attempt $attempt: $added neighbour nets taken up"
+      puts "eco: attempt $attempt ended with $violations violations; $added nets named by the markers are routed again with the [expr {[dict size $routed_set] - $added}] routed so far"
+      continue
+    }
+    lappend how "$violations violations after attempt $attempt: every net routed again"
+    puts "eco: attempt $attempt ended with $violations violations; every net is routed again from its guides"
+    set mode all
+    set pending [dict create]
   }
   set unwired [eco_unrouted [eco_all_signal_nets]]
   if {[llength $unwired] > 0} {
     error "[llength $unwired] nets have no wire after the ECO's routing: [lrange $unwired 0 9]"
   }
   set violations [regexp -all {violation type} [read_text $drc_file]]
-  return [list [dict size $touched] $violations $extra]
+  set routed [expr {$mode eq "all" ? [dict size [eco_all_signal_nets]] : [dict size $routed_set]}]
+  lappend how "mode $mode"
+  return [list $routed $violations $extra [join $how "; "]]
+}
+
+# Signal nets named in a detailed-route marker report ("srcs: net:NAME ...")
+proc eco_marker_nets {drc_file} {
+  set names {}
+  foreach {all name} [regexp -all -inline {net:(\S+)} [read_text $drc_file]] {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend names $name
+    }
+  }
+  return [lsort -unique $names]
 }
 
 proc eco_all_signal_nets {} {

@@ -32,6 +32,18 @@ if {[info exists ::env(REPAIR_MARGINS)]} {
   set round_margins $::env(REPAIR_MARGINS)
 }
 set eco_hold_floor 3.0
+
+# A level's own rules for this stage stand in flow/levels/<level>_repair.tcl,
+# an ECO's in the file that REPAIR_RULES names: proc level_transition_repair
+# replaces repair_design for the transition misses, and level_eco_route sets
+# how the ECO is routed (eco.tcl).
+set level_repair $::env(FLOW_DIR)/levels/$::env(LEVEL)_repair.tcl
+if {[info exists ::env(REPAIR_RULES)]} {
+  set level_repair $::env(REPAIR_RULES)
+}
+if {[file exists $level_repair]} {
+  source $level_repair
+}
 proc summary_line {text} {
   set summary [open $::env(REPAIR_SUMMARY) a]
   puts $summary [format "%-30s %s" $::label $text]
@@ -66,16 +78,6 @@ if {$repair_corner eq "FF"} {
   set margin [expr {$round_margins ? $level_hold_margin : $eco_hold_floor}]
   repair_timing -hold -hold_margin $margin -max_buffer_percent [hold_buffer_percent]
 } else {
-  # A level may replace repair_design for the transition misses with its own
-  # rules in flow/levels/<level>_repair.tcl (proc level_transition_repair),
-  # and an ECO with the file that REPAIR_RULES names.
-  set level_repair $::env(FLOW_DIR)/levels/$::env(LEVEL)_repair.tcl
-  if {[info exists ::env(REPAIR_RULES)]} {
-    set level_repair $::env(REPAIR_RULES)
-  }
-  if {[file exists $level_repair]} {
-    source $level_repair
-  }
   if {[llength [info procs level_transition_repair]] > 0} {
     if {[llength $misses] > 0} {
       level_transition_repair $misses
@@ -104,7 +106,7 @@ if {[dict size $touched] == 0} {
 # ROUTING OF THE TOUCHED NETS
 set started [clock seconds]
 set drc_file $reports_dir/repair_drc_[string map {{ } _} $label].rpt
-lassign [eco_route $touched $drc_file $level_route_iterations] routed violations extra
+lassign [eco_route $touched $drc_file $level_route_iterations] routed violations extra how
 set seconds [expr {[clock seconds] - $started}]
 check_antennas -report_file $reports_dir/repair_antennas.txt
 
@@ -126,6 +128,11 @@ foreach name [concat [dict get $changes resized] [dict get $changes moved]] {
 if {[info exists level_repair_note]} {
   append judged " ($level_repair_note)"
 }
-summary_line [format "%s: %d added, %d resized, %d moved by legalization, %d removed, %d clock-tree cells resized or moved; %d nets routed again (%d for DRT-1231) in %d s, %d router violations" \
+summary_line [format "%s: %d added, %d resized, %d moved by legalization, %d removed, %d clock-tree cells resized or moved; %d nets routed again (%d for DRT-1231; %s) in %d s, %d router violations" \
   $judged [llength [dict get $changes added]] [llength [dict get $changes resized]] [llength [dict get $changes moved]] \
-  [llength [dict get $changes removed]] $clock_cells $routed [llength $extra] $seconds $violations]
+  [llength [dict get $changes removed]] $clock_cells $routed [llength $extra] $how $seconds $violations]
+# A step that leaves router violations fails: the next step and sign-off
+# would start from a layout that breaks the rules.
+if {$violations > 0} {
+  error "repair: $label left $violations router violations ($drc_file)"
+}
