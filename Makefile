@@ -69,8 +69,10 @@ layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R 
   $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/views/$(partition).lef))
 layout_gds = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(call routed_gds,$(1))
 
-# A level's own rules for the repair after routing, and the mending script that they use
-level_repair_scripts = $(if $(wildcard $(FLOW)/levels/$(1)_repair.tcl),$(FLOW)/levels/$(1)_repair.tcl $(SCRIPTS)/mend.tcl)
+# A level's own rules for the repair after routing, the mending script that
+# they use, and at the top the load split that its rules source
+level_repair_scripts = $(if $(wildcard $(FLOW)/levels/$(1)_repair.tcl),$(FLOW)/levels/$(1)_repair.tcl $(SCRIPTS)/mend.tcl) \
+  $(if $(filter rxe_cluster,$(1)),$(SCRIPTS)/mend_split.tcl)
 
 define level_rules
 
@@ -206,7 +208,9 @@ b0_layout_gds = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(fla
 b0_env = LEVEL=$(1) BUILD_DIR=$(B0)/$(1) SDC_FILE=$(call b0_sdc_file,$(1)) THREADS=$(call level_threads,$(1))
 b0_repair_sdc_files = $(B0_SDC)/repair/$(1).sdc $(B0_SDC)/repair/$(1)_shift.sdc
 b0_repair_env = LEVEL=$(1) BUILD_DIR=$(B0)/$(1) SDC_FILE=$(B0_SDC)/repair/$(1).sdc THREADS=$(call level_threads,$(1))
-B0_REPAIR := REPAIR_MARGINS=0 REPAIR_ROUNDS=3 REPAIR_RULES=eco/b0/repair_rules.tcl
+# Up to five rounds: on the store each round's mends left new misses upstream
+# (run B0b: 499, 71, 38 and then 17 data pins over 75 ps).
+B0_REPAIR := REPAIR_MARGINS=0 REPAIR_ROUNDS=5 REPAIR_RULES=eco/b0/repair_rules.tcl
 
 # The B0 constraints are made again on every run and replaced only where their content changes.
 $(B0_SDC)/.made: FORCE
@@ -223,7 +227,7 @@ $(B0)/$(1)/sig/start.sig: FORCE $(call b0_routed_views,$(1))
 
 $(B0)/$(1)/sig/repair.sig: FORCE $(call b0_routed_views,$(1)) $(B0_SDC)/.made
 	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(B0_REPAIR) $(SCRIPTS)/repair.sh $(SCRIPTS)/repair.tcl $(SCRIPTS)/repair_report.tcl \
-	  $(SCRIPTS)/judge.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/mend.tcl eco/b0/repair_rules.tcl $(corner_scripts) $(call odb_scripts,$(1)) \
+	  $(SCRIPTS)/judge.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/mend.tcl $(SCRIPTS)/mend_split.tcl eco/b0/repair_rules.tcl $(corner_scripts) $(call odb_scripts,$(1)) \
 	  $(call b0_repair_sdc_files,$(1)) $(call b0_view_files,$(1))
 
 $(B0)/$(1)/sig/finish.sig: FORCE $(call b0_routed_views,$(1)) $(B0_SDC)/.made

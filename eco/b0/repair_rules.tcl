@@ -1,9 +1,12 @@
 # B0 mends every transition miss at its driver, at every level, and repairs
 # no margin beyond the B0 constraints, so that few cells change.
 source $::env(FLOW_DIR)/scripts/mend.tcl
+source $::env(FLOW_DIR)/scripts/mend_split.tcl
 
 proc level_transition_repair {misses} {
-  lassign [mend_transitions $misses] resized inserted skipped
+  lassign [mend_transitions $misses] resized inserted left
+  lassign [mend_split_left $left] split skipped
+  set inserted [concat $inserted $split]
   foreach line [concat $resized $inserted] {
     puts "mend: $line"
   }

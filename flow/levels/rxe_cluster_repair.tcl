@@ -4,9 +4,12 @@
 # routing buffered long nets without parasitics and left BUFx2 cells driving
 # 130 um of wire round after round (run F6).
 source $::env(FLOW_DIR)/scripts/mend.tcl
+source $::env(FLOW_DIR)/scripts/mend_split.tcl
 
 proc level_transition_repair {misses} {
-  lassign [mend_transitions $misses] resized inserted skipped
+  lassign [mend_transitions $misses] resized inserted left
+  lassign [mend_split_left $left] split skipped
+  set inserted [concat $inserted $split]
   foreach line [concat $resized $inserted] {
     puts "mend: $line"
   }
