@@ -70,9 +70,9 @@ layout_lefs = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavor,L R 
 layout_gds = $(foreach flavor,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) $(call routed_gds,$(1))
 
 # A level's own rules for the repair after routing, the mending script that
-# they use, and at the top the load split that its rules source
+# they use and the load split
 level_repair_scripts = $(if $(wildcard $(FLOW)/levels/$(1)_repair.tcl),$(FLOW)/levels/$(1)_repair.tcl $(SCRIPTS)/mend.tcl) \
-  $(if $(filter rxe_cluster,$(1)),$(SCRIPTS)/mend_split.tcl)
+  $(if $(wildcard $(FLOW)/levels/$(1)_repair.tcl),$(SCRIPTS)/mend_split.tcl)
 
 define level_rules
 
