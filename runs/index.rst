@@ -349,6 +349,36 @@ placement. The records below the table give the cause and fix of each.
      - store 3,281 (router)
      - not read
      - :doc:`g1_release_run`
+   * - B0b
+     - rxe_context_store
+     - the B0 ECO on run F4's signed-off store (scratch): 188 cells added or resized (0.95%), 0 moved, every step routed clean with only its touched nets; the first pass left 17 data pins over 75 ps on two nets with BUFx12f drivers (sign-off: 29 pass, only ``record`` failed); the second pass, with the load split, left none (189 cells, 0.95%; B0 check PASS; its sign-off not run)
+     - +8.6 (sign-off, SS)
+     - 0
+     - +3.3 (sign-off, 10 ps uncertainty)
+     - not run
+     - 0 (router); 0 (sign-off deck)
+     - 2,851
+     - :doc:`b0b_store_eco`
+   * - B0c
+     - rxe_cluster
+     - two trials of the top's B0 repair on runs F6's and F5's final databases (scratch, four threads), both stopped: run F6's database lacks guides, run F5's abstracts make each routing step take hours
+     - not run
+     - not run
+     - +0.4 (flow, FF, before the step)
+     - not run
+     - not reached
+     - not read
+     - :doc:`b0c_top_eco_trials`
+   * - G2
+     - all levels
+     - run G1 resumed: the partitions route every net again after each repair step (the store: 0 router violations in every step); the store's first result failed sign-off on two output ports at 106.3 and 100.4 ps, mended at their drivers in a second pass (2 rounds, 0 transition misses); see the record for how far it got
+     - store +22.1 (flow, SS, after repair)
+     - 0
+     - store +9.1 (flow, FF, after repair)
+     - not run
+     - 0 (router)
+     - not read
+     - :doc:`g2_release_run`
 
 Closing table: the top's misses of run F5 by class
 ==================================================

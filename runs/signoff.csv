@@ -25,18 +25,18 @@ rxe_context_store,bench_one_flow_bytes_per_cycle,0.459
 rxe_context_store,bench_scan_gbps,25.6
 rxe_context_store,bench_window_end_ns,84485
 rxe_context_store,bench_window_start_ns,79477.5
-rxe_context_store,cell_area_um2,2817.82
+rxe_context_store,cell_area_um2,2820.43
 rxe_context_store,core_area_um2,15627.5
 rxe_context_store,die_area_um2,16172.2
 rxe_context_store,excepted_endpoints,0
 rxe_context_store,exceptions,4
-rxe_context_store,hold_slack_ns,0.005857
+rxe_context_store,hold_slack_ns,0.0091
 rxe_context_store,period_ns,1.25
-rxe_context_store,power_mw,36.4721
-rxe_context_store,setup_slack_ns,0.009634
+rxe_context_store,power_mw,36.4723
+rxe_context_store,setup_slack_ns,0.022145
 rxe_context_store,synth_cells,13516
 rxe_context_store,timed_endpoints,12510
-rxe_context_store,wire_length_um,201174
+rxe_context_store,wire_length_um,200943
 rxe_lane,bench_cycles,67827
 rxe_lane,bench_nine_flows_bytes_per_cycle,3.192
 rxe_lane,bench_one_flow_bytes_per_cycle,0.459

@@ -1,0 +1,58 @@
+B0c: two trials of the top's B0 ECO (both stopped)
+==================================================
+
+Run B0c is the top's B0 repair stage (``make
+build/b0/rxe_cluster/5_3_repair.odb``, commit fb3a187, ``TOP_THREADS=4``)
+on two earlier final databases of the top, in a scratch build outside the
+repository, beside the release run. The B0 lane's views were run B0a's,
+the store's were A0 views standing in for B0 ones. Both trials were
+stopped by hand; neither reached finishing or sign-off. Timing figures are
+estimates (typical-only SRAM model).
+
+On run F6's final database
+--------------------------
+
+::
+
+  round 1 FF  hold 0.4 ps at FF: 11 added ... 22 nets routed again (mode touched) in 2073 s, 0 router violations
+
+The transition step then mended 177 nets (155 drivers resized, 22 buffers
+inserted) and its global route left 106 of the 345 nets that it was given
+without guides::
+
+  eco: attempt 1 (touched): 106 nets without global route guides: _00155_ net20554 net17204 ...
+
+Run F6's database holds guides on only 10 of its 33,993 nets (run M1), so
+it is not a fair test of the stage (why the global route left those 106
+nets without guides was not traced), and the trial was stopped.
+The release run's databases keep every net's guides (checked on run G1's
+store route database and run F4's final store and top: every routed net
+has guides).
+
+The mend log also shows one driver taken down a size (``BUFx16f ->
+BUFx12f``): mend.tcl treats BUFx12f as the strongest buffer and swaps any
+other. That is a weakness of the mend, not fixed in this pass; such a net
+comes back in the next round with a BUFx12f driver and is then split.
+
+On run F5's final database
+--------------------------
+
+Run F5's top was built with the partitions' earlier abstracts, whose
+filled layers are not covered (see :doc:`a1_abstract_cover`). The hold
+step inserted 24 hold buffers for 21 endpoints; its detailed routing of 47
+nets on four threads had reached 60% of its first iteration after 80
+minutes (27 violations then) and was stopped. The router passes over every
+tile of the die whatever the number of nets it is given, and over the
+uncovered abstracts that is slow (run F4: 49 minutes for a first iteration
+on twelve threads). This trial says nothing about the release run's top,
+whose abstracts are covered (run F6: 95 nets in 26 minutes on eight
+threads).
+
+Not checked
+-----------
+
+- The top's B0 ECO on a database built by the current flow: it runs in the
+  release run (:doc:`g2_release_run`).
+- That every untouched net keeps its wires in the top's touched mode; run
+  A1c showed it for one step, run F6's repair found 63 untouched nets
+  rerouted by the router's later iterations.

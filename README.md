@@ -2,24 +2,25 @@
 
 The RXE cluster scans network payload for bounded-repetition regular expressions at 25.6 Gb/s. It runs a 64-state DFA over 16 byte classes whose transition records carry counter guards, so a rule such as `x{n,m}` costs one 11-bit counter instead of thousands of states. Four lanes scan one byte a cycle each at 800 MHz, each lane interleaving two flows, and a shared context store parks the state of 2,048 flows between segments. It is built in ASAP7 as three hardened levels: `rxe_lane` (placed four times), `rxe_context_store` and the top `rxe_cluster`, with 24 SRAM macros in all.
 
-The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5). The top goes through the flow to GDS; its last whole sign-off run of a clean-checkout build is run F5's (SIGNOFF FAIL on one hold path, 86 transition pins and the routing rule item's time-out). Run F6 built the top again from synthesis with this pass's flow (covered partition abstracts, the clock trunk buffered again, a 35% transition margin, judging one corner a session and two repair rounds after routing) on run F4's partitions, in a fresh clone whose partition signatures were written again outside the stages (see its record): its route stage took 3,986 s instead of 8,238 s, and its sign-off run meets setup and hold at every corner in both modes; it leaves 6 transition misses at SS, which stand in `signoff/pending`. Its routing rule item now ends, in 44 minutes, and passes, and DRC and LVS pass. That run's verdict is SIGNOFF FAIL on those transition pins (open), on the hold and routing rows of `signoff/pending` under which nothing failed any more (now removed), on `levels` (the clone held the partitions' builds but not their own sign-off runs) and on `record` (`runs/signoff.csv` holds run F5's figures). RTL freeze is declared at commit 736e93c (see below).
+The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5, and rebuilt and signed off with the current flow in run G2). The top goes through the flow to GDS; its last whole sign-off run of a clean-checkout build is run F5's (SIGNOFF FAIL on one hold path, 86 transition pins and the routing rule item's time-out). Run F6 built the top again from synthesis with this pass's flow (covered partition abstracts, the clock trunk buffered again, a 35% transition margin, judging one corner a session and two repair rounds after routing) on run F4's partitions, in a fresh clone whose partition signatures were written again outside the stages (see its record): its route stage took 3,986 s instead of 8,238 s, and its sign-off run meets setup and hold at every corner in both modes; it leaves 6 transition misses at SS, which stand in `signoff/pending`. Its routing rule item now ends, in 44 minutes, and passes, and DRC and LVS pass. That run's verdict is SIGNOFF FAIL on those transition pins (open), on the hold and routing rows of `signoff/pending` under which nothing failed any more (now removed), on `levels` (the clone held the partitions' builds but not their own sign-off runs) and on `record` (`runs/signoff.csv` holds run F5's figures). RTL freeze is declared at commit 736e93c (see below).
 
-Since then the repair after routing mends each transition miss at its driver (run M1), ECO routing keeps the guides of untouched nets for the next step, and the B0 timing ECO, its sign-off configurations, its own target check and `make handoff` are in the flow. The B0 ECO on run F4's signed-off lane (run B0a) changed 35 cells and left no data pin over 75 ps; its sign-off run passes but for the record row that the release run writes. The release run G1 (`make signoff` from a clean clone, started at commit e51a606 and resumed at 29595a1 by the content signatures) built both partitions and was stopped at the top's placement: the lane needed no repair, but the store's repair after routing took 9,836 s, left 3,281 router violations, and its last step, whose detailed router stopped on a pin without access, left only 34 of the store's 20,556 nets wired (run G1). The step now stops and runs again from its input in that case, and fails when a net is left without wire; the router violations in the store's pin channels are open (see Open items). The last signed-off layouts are therefore still run F4's partitions and no top.
+Since then the repair after routing mends each transition miss at its driver (run M1), and the B0 timing ECO, its sign-off configurations, its own target check and `make handoff` are in the flow. The release run G1 (`make signoff` from a clean clone) found that the repair's routing of only the touched nets could not work in the store's SRAM pin channels (3,281 router violations, run G1). The partitions now route every net again from its guides after each repair step (commit fb3a187), and mend their own port nets at their drivers (a1a8c4f). Run G2, run G1's clean clone and build resumed on those commits, rebuilt both partitions and signed them off again: **SIGNOFF PASS** for `rxe_lane` (setup +92.2 ps, hold +6.3 ps) and `rxe_context_store` (setup +22.1 ps, hold +9.1 ps), every repair step with 0 router violations. Its top was at detailed routing when this README was written; the top's A0 sign-off, every B0 sign-off run of the release run, the own checks and the hand-off are still to come (see run G2's record). The B0 ECO ran on run F4's signed-off lane (run B0a: 35 cells, sign-off passes but for the record row) and store (run B0b: 189 cells, 0.95%, 0 data pins over 75 ps, the B0 check passes); two trials on earlier top databases were stopped (run B0c).
 
 ![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run F6, the flow's final database)](runs/img/rxe_cluster_final.png)
 
 ## Targets and results
 
-Every timing and power figure rests on the typical-only SRAM model, so it is an estimate. Runs are described in [runs/index.rst](runs/index.rst). Partition figures come from the clean checkout of commit 3ff0c0f (run F2: two whole `signoff run`s and the layout check on the same databases; run F4 rebuilt them to the same sign-off figures and run F5 signed them off again), the bench and mutant figures from those sign-off runs. The top's figures come from run F6 (this pass's flow on run F4's partitions, its whole sign-off run in both modes) where a row names it, else from run F5, the whole sign-off run of a clean-checkout build.
+Every timing and power figure rests on the typical-only SRAM model, so it is an estimate. Runs are described in [runs/index.rst](runs/index.rst). Partition figures come from the clean checkout of commit 3ff0c0f (run F2: two whole `signoff run`s and the layout check on the same databases; run F4 rebuilt them to the same sign-off figures and run F5 signed them off again), the bench and mutant figures from those sign-off runs. The store's core-clock row and `runs/signoff.csv` carry run G2's partition sign-off runs (commit a1a8c4f). The top's figures come from run F6 (this pass's flow on run F4's partitions, its whole sign-off run in both modes) where a row names it, else from run F5, the whole sign-off run of a clean-checkout build.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | scan rate, sustained workload | at least 25.6 Gb/s | 25.600 Gb/s (4.000 bytes a cycle over 4,006 cycles) | B1, S2, S3 |
-| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +9.6 ps, hold +5.9 ps (sign-off); top: every setup and hold item met at SS, TT and FF in both modes, worst setup +14.5 ps and worst hold +4.6 ps (sign-off of run F6; flat timing setup +9.6 ps at SS, hold +2.3 ps at FF). Run F5 missed hold by 2.2 ps on one input-port path | F2, F6 |
+| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +22.1 ps, hold +9.1 ps (sign-off of run G2; run F2: +9.6 ps, +5.9 ps); top: every setup and hold item met at SS, TT and FF in both modes, worst setup +14.5 ps and worst hold +4.6 ps (sign-off of run F6; flat timing setup +9.6 ps at SS, hold +2.3 ps at FF). Run F5 missed hold by 2.2 ps on one input-port path | F2, F6 |
 | control and scan clocks | 400 MHz divided, 100 MHz shift | shift mode timed by sign-off at every level; the top's ctl_clk is built behind the divider's gate; the top meets hold in the shift mode at every corner (sign-off of run F6; flat timing +2.3 ps at FF) | F2, C1, F6 |
 | uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC; B0's copies come from `eco/b0/sdc.patch` | |
 | B0 ECO, lane | hold 10 ps, 75 ps on data nets, setup met, at most 3% added or resized and 2% moved, hold buffers at most 10% | setup +89.4 ps, hold +3.3 ps (sign-off); 0 data pins over 75 ps at SS, TT and FF; 35 cells changed (0.18%), 0 moved; hold buffers 5.90%; frozen, equiv and rtl pass (estimates, on run F4's lane) | B0a |
-| B0 ECO, store and top | as for the lane | not run yet | |
+| B0 ECO, store | as for the lane | setup +8.5 ps at SS, hold +3.2 ps at FF (flow's judging, estimates); 0 data pins over 75 ps at SS, TT and FF; 189 cells changed (0.95%), 0 moved; hold buffers 7.37%; the first pass's sign-off run passed all but the record row (setup +8.6 ps, hold +3.3 ps, changed 0.95%, moved 0.36%) | B0b |
+| B0 ECO, top | as for the lane | not reached (two trials stopped, run B0c) | B0c |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
 | max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 6 pins over at SS, 4 at TT and 4 at FF, worst 207 ps (sign-off of run F6; run F5: 86 at SS): miss | F2, F6 |
 | hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%, top 5.90% | F2, F6 |
@@ -51,10 +52,11 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The top's setup after routing rests on repairing it to 45 ps on the estimates (`level_setup_margin` of the top, commit 48b3a98): in run F4, with 20 ps, the dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) lost 37.8 ps from global route to the extracted layout. If later changes take that margin away, the path calls for an RTL change (a pipeline stage or a shallower compare), which the freeze admits with that report line.
 - Flat timing judges the port registers' skew in the func mode only, for the same reason as the shift-mode item above.
 - The top's routes may use free tracks over the partitions' upper layers (M5 and up; M1 to M4 are covered in the abstracts since commit ed9c1ee); sign-off extracts flat, but the partitions' own views do not see that coupling.
-- The repair after routing is not yet fit for the store: in the release run G1 its first transition step (78 buffers and 7 resized cells, after 79 hold buffers) left 498 router violations, and two more rounds 2,534 and 3,281, in 9,836 s. The detailed router gets only the touched nets' guides, so it cannot move the neighbouring nets in the SRAM pin channels, and its later iterations add violations. The stage does not yet fail on router violations. Run F4's store, built with the earlier full reroute, is clean and signed off. The re-run of a step whose router stopped on DRT-1231 (commit cb6ae08) has not yet met such a pin.
-- The B0 stage has run on the lane only (run B0a, on run F4's lane); the store's and the top's B0 ECOs, their sign-off runs and `make handoff` of B0 are not run. `make handoff` of A0 was run on run F6's build outside the repository (every product written and read back).
+- The repair after routing at the partitions routes every net again from its guides after each step (run G2: 1,571 to 2,091 s a step on four threads, 0 router violations), so the wires of untouched nets change; the top and the B0 ECOs route only the touched nets, and take up the nets that the router's markers name if violations stand (not yet met in a run: every B0 step of runs B0a and B0b ended clean). The re-run of a step whose router stopped on DRT-1231 (commit cb6ae08) has not yet met such a pin.
+- The transition mend takes BUFx12f for the strongest buffer and swaps any other, so a BUFx16f driver is taken down a size (once in run B0c); the net is split in the next round.
+- The B0 stage has run on run F4's lane and store (runs B0a, B0b); the top's B0 ECO has not run on a database of the current flow (run B0c's trials were stopped), and the B0 runs of the release run, their sign-off runs and `make handoff` of B0 are not reached. `make handoff` of A0 was run on run F6's build outside the repository (every product written and read back).
 - The B0 repair aims data nets at 75 ps through a data-path limit in its own constraint copies; sign-off applies such a limit to the clock tree's first pins too, so the B0 sign-off copies keep 100 ps and the project's B0 check judges 75 ps on data pins.
-- CI with coverage was timed only on a loaded machine (1,588 s, see Build and test).
+- CI with coverage was timed only on a loaded machine (2,049 s for commit a1a8c4f, see Build and test), above the 20 minutes aimed at.
 - One flow sending back to back scans at 0.46 byte a cycle, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
 - Two scheduler faults planted in a scratch copy are caught by the protocol models but by no bench run, because the design never produces the timing that exposes them (see run B1).
@@ -89,7 +91,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-A clean clone of commit 89d4282 passed it in 1,588 s (26 minutes) beside two ECO runs and a sign-off run, on a loaded machine; with coverage added it has not been timed on an idle machine (before it, 14 to 27 minutes, the longer with a build of the top running beside it). It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
+A clean clone of commit a1a8c4f passed it in 2,049 s (34 minutes) beside the release run's top, two sign-off runs and a B0 run (load 9 to 12 on 15 cores); commit 89d4282 passed in 1,588 s on a lighter load; with coverage added it has not been timed on an idle machine (before it, 14 to 27 minutes, the longer with a build of the top running beside it). It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
 
 Other targets:
 
