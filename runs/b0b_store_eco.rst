@@ -130,6 +130,24 @@ and 0 data pins over 75 ps at SS, TT and FF in both modes. The second
 pass's own sign-off run was not made (the machine was full with the
 release run); the release run signs off its own B0 store.
 
+Wires of untouched nets
+-----------------------
+
+The second pass's start (``build/b0/rxe_context_store/5_2_route.odb``, the
+A0 database without fill) and its repair result were written as DEF and
+compared net by net in a scratch script (not part of the repository): 65
+cells added, 124 resized, 0 moved or removed; 359 nets touched by the
+change (new nets, nets whose pins changed, nets on an added or resized
+cell); of the other 20,211 nets, 19,925 keep their wires exactly and 286
+were routed again in part (1,916 of their 4,348 wire and via segments
+differ), three of them clock leaf nets (``clknet_4_4__leaf_core_clk_regs``,
+``clknet_4_5__leaf_core_clk_regs``, ``clknet_leaf_24_core_clk_regs``).
+The detailed router, given only the touched nets, still rips up and
+reroutes neighbours in its later iterations to clear its violations (run
+F6's repair at the top: 63 nets). Sign-off's ``frozen`` item on the clock
+tree (cells, places, sinks) passed in the first pass; it does not judge
+wires.
+
 Not checked
 -----------
 

@@ -52,7 +52,7 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The top's setup after routing rests on repairing it to 45 ps on the estimates (`level_setup_margin` of the top, commit 48b3a98): in run F4, with 20 ps, the dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) lost 37.8 ps from global route to the extracted layout. If later changes take that margin away, the path calls for an RTL change (a pipeline stage or a shallower compare), which the freeze admits with that report line.
 - Flat timing judges the port registers' skew in the func mode only, for the same reason as the shift-mode item above.
 - The top's routes may use free tracks over the partitions' upper layers (M5 and up; M1 to M4 are covered in the abstracts since commit ed9c1ee); sign-off extracts flat, but the partitions' own views do not see that coupling.
-- The repair after routing at the partitions routes every net again from its guides after each step (run G2: 1,571 to 2,091 s a step on four threads, 0 router violations), so the wires of untouched nets change; the top and the B0 ECOs route only the touched nets, and take up the nets that the router's markers name if violations stand (not yet met in a run: every B0 step of runs B0a and B0b ended clean). The re-run of a step whose router stopped on DRT-1231 (commit cb6ae08) has not yet met such a pin.
+- The repair after routing at the partitions routes every net again from its guides after each step (run G2: 1,571 to 2,091 s a step on four threads, 0 router violations), so the wires of untouched nets change; the top and the B0 ECOs route only the touched nets, and take up the nets that the router's markers name if violations stand (not yet met in a run: every B0 step of runs B0a and B0b ended clean). Even so the router reroutes some untouched neighbours in its later iterations: in run B0b 286 of 20,211 untouched nets changed part of their wires, three of them clock leaf nets. The re-run of a step whose router stopped on DRT-1231 (commit cb6ae08) has not yet met such a pin.
 - The transition mend takes BUFx12f for the strongest buffer and swaps any other, so a BUFx16f driver is taken down a size (once in run B0c); the net is split in the next round.
 - The B0 stage has run on run F4's lane and store (runs B0a, B0b); the top's B0 ECO has not run on a database of the current flow (run B0c's trials were stopped), and the B0 runs of the release run, their sign-off runs and `make handoff` of B0 are not reached. `make handoff` of A0 was run on run F6's build outside the repository (every product written and read back).
 - The B0 repair aims data nets at 75 ps through a data-path limit in its own constraint copies; sign-off applies such a limit to the clock tree's first pins too, so the B0 sign-off copies keep 100 ps and the project's B0 check judges 75 ps on data pins.
