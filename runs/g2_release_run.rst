@@ -109,9 +109,30 @@ The top started again from its floorplan at 18:44 UTC on the new views:
 floorplan 29 s, power grid 100 s, placement 425 s, then the clock tree,
 and its route stage started at 19:05 UTC (clock tree 766 s: setup +4.0 ps at SS), beside the partitions' B0 ECOs.
 
+The top's route stage took 3,323 s on twelve threads (run F6: 3,986 s),
+its last detailed-routing pass 39 minutes, and ended with 0 router
+violations. Its own report: setup -5.9 ps at SS on 1 endpoint, hold +2.8 ps
+at FF, 4 transition misses at SS and 3 at FF, hold buffers 3,141 (5.33% of
+cell area), B0 pre-count 184 nets at 75 to 100 ps at SS. The top's repair
+after routing started at 20:11 UTC (its first hold step: ``hold 4.1 ps at
+FF: no repair needed``).
+
+The partitions' B0 ECOs ran beside the top. The lane's repeated run B0a's
+steps on the same lane (6 hold buffers, then 24 and 5 mended nets, 0
+router violations; 2,748 s) and reached its views; the store's had begun
+(``round 1 FF hold 4.1 ps at FF: no repair needed``).
+
+Where the run stands
+--------------------
+
+The run was stopped at 20:20 UTC with the session, in the top's repair
+stage and the store's B0 repair. The next session resumes it on the same
+build by the content signatures: those two stages start again from their
+inputs, everything before them is kept.
+
 Not checked
 -----------
 
-The run was still going when this record was written: the top's route,
-repair and finishing, its sign-off runs, the B0 ECOs and their sign-off
-runs, the own checks and the hand-off are not reached here.
+The top's repair, finishing and sign-off runs, the B0 store and top ECOs
+and every B0 sign-off run, the own checks and the hand-off are not reached
+here.

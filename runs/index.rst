@@ -371,7 +371,7 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`b0c_top_eco_trials`
    * - G2
      - all levels
-     - run G1 resumed: the partitions route every net again after each repair step (the store: 0 router violations in every step); the store's first result failed sign-off on two output ports at 106.3 and 100.4 ps, mended at their drivers in a second pass (2 rounds, 0 transition misses); see the record for how far it got
+     - run G1 resumed: the partitions route every net again after each repair step (the store: 0 router violations in every step); the store's first result failed sign-off on two output ports at 106.3 and 100.4 ps, mended at their drivers in a second pass (2 rounds, 0 transition misses); both partitions SIGNOFF PASS; the top routed in 3,323 s with 0 router violations (setup -5.9 ps on 1 endpoint at its route stage); stopped in the top's repair with the session
      - store +22.1 (flow, SS, after repair)
      - 0
      - store +9.1 (flow, FF, after repair)

@@ -4,7 +4,7 @@ The RXE cluster scans network payload for bounded-repetition regular expressions
 
 The design is **not signed off** as a whole. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5, and rebuilt and signed off with the current flow in run G2). The top goes through the flow to GDS; its last whole sign-off run of a clean-checkout build is run F5's (SIGNOFF FAIL on one hold path, 86 transition pins and the routing rule item's time-out). Run F6 built the top again from synthesis with this pass's flow (covered partition abstracts, the clock trunk buffered again, a 35% transition margin, judging one corner a session and two repair rounds after routing) on run F4's partitions, in a fresh clone whose partition signatures were written again outside the stages (see its record): its route stage took 3,986 s instead of 8,238 s, and its sign-off run meets setup and hold at every corner in both modes; it leaves 6 transition misses at SS, which stand in `signoff/pending`. Its routing rule item now ends, in 44 minutes, and passes, and DRC and LVS pass. That run's verdict is SIGNOFF FAIL on those transition pins (open), on the hold and routing rows of `signoff/pending` under which nothing failed any more (now removed), on `levels` (the clone held the partitions' builds but not their own sign-off runs) and on `record` (`runs/signoff.csv` holds run F5's figures). RTL freeze is declared at commit 736e93c (see below).
 
-Since then the repair after routing mends each transition miss at its driver (run M1), and the B0 timing ECO, its sign-off configurations, its own target check and `make handoff` are in the flow. The release run G1 (`make signoff` from a clean clone) found that the repair's routing of only the touched nets could not work in the store's SRAM pin channels (3,281 router violations, run G1). The partitions now route every net again from its guides after each repair step (commit fb3a187), and mend their own port nets at their drivers (a1a8c4f). Run G2, run G1's clean clone and build resumed on those commits, rebuilt both partitions and signed them off again: **SIGNOFF PASS** for `rxe_lane` (setup +92.2 ps, hold +6.3 ps) and `rxe_context_store` (setup +22.1 ps, hold +9.1 ps), every repair step with 0 router violations. Its top was at detailed routing when this README was written; the top's A0 sign-off, every B0 sign-off run of the release run, the own checks and the hand-off are still to come (see run G2's record). The B0 ECO ran on run F4's signed-off lane (run B0a: 35 cells, sign-off passes but for the record row) and store (run B0b: 189 cells, 0.95%, 0 data pins over 75 ps, the B0 check passes); two trials on earlier top databases were stopped (run B0c).
+Since then the repair after routing mends each transition miss at its driver (run M1), and the B0 timing ECO, its sign-off configurations, its own target check and `make handoff` are in the flow. The release run G1 (`make signoff` from a clean clone) found that the repair's routing of only the touched nets could not work in the store's SRAM pin channels (3,281 router violations, run G1). The partitions now route every net again from its guides after each repair step (commit fb3a187), and mend their own port nets at their drivers (a1a8c4f). Run G2, run G1's clean clone and build resumed on those commits, rebuilt both partitions and signed them off again: **SIGNOFF PASS** for `rxe_lane` (setup +92.2 ps, hold +6.3 ps) and `rxe_context_store` (setup +22.1 ps, hold +9.1 ps), every repair step with 0 router violations. Its top routed in 3,323 s with 0 router violations (route stage: setup -5.9 ps on one endpoint, hold +2.8 ps) and the run was stopped in the top's repair stage with the session; the top's A0 sign-off, every B0 sign-off run of the release run, the own checks and the hand-off are still to come (see run G2's record). The B0 ECO ran on run F4's signed-off lane (run B0a: 35 cells, sign-off passes but for the record row) and store (run B0b: 189 cells, 0.95%, 0 data pins over 75 ps, the B0 check passes); two trials on earlier top databases were stopped (run B0c).
 
 ![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run F6, the flow's final database)](runs/img/rxe_cluster_final.png)
 
