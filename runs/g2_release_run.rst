@@ -125,7 +125,7 @@ router violations; 2,748 s) and reached its views; the store's had begun
 Where the run stands
 --------------------
 
-The run was stopped at 20:20 UTC with the session, in the top's repair
+The run was stopped at about 20:20 UTC with the session, in the top's repair
 stage and the store's B0 repair. The next session resumes it on the same
 build by the content signatures: those two stages start again from their
 inputs, everything before them is kept.
