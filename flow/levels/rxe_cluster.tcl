@@ -473,9 +473,12 @@ proc cut_rows_at {notch_x notch_y} {
 # edge above the merge channel, since the lanes beside it leave no room for
 # buffers on a longer wire. The south edge's ports stand at the feet of the
 # two channels between the bottom row's partitions, for the same reason: the
-# resets, test and scan ports of lanes 0 to 2 at the west channel, and the
-# clock, ctl_phase, AXI4-Lite and the rest of the scan ports at the east
-# channel, below the control registers.
+# test and scan ports of lanes 0 to 2 at the west channel, and the clock,
+# ctl_phase, the resets, AXI4-Lite and the rest of the scan ports at the east
+# channel, below the control registers. The resets stand beside the clock,
+# where the placer puts their synchronizers: from the west channel (run G3)
+# each crossed the die under the store on M2, 130 um from a repeater at the
+# west foot to one at the east (153.3 and 151.6 ps at SS after repair).
 proc level_pins {} {
   set ingress {}
   set match {}
@@ -492,7 +495,7 @@ proc level_pins {} {
       } else {
         lappend east_channel $name
       }
-    } elseif {[string match cfg_* $name] || $name in {core_clk ctl_phase}} {
+    } elseif {[string match cfg_* $name] || $name in {core_clk ctl_phase core_rst_n ctl_rst_n}} {
       lappend east_channel $name
     } else {
       lappend west_channel $name
