@@ -147,8 +147,9 @@ level (for the top, ``build/handoff/A0/rxe_cluster/rxe_cluster.lef``).
      - 2 on M3
    * - ``core_rst_n``, ``ctl_rst_n``
      - south
-     - x 113.4 and 113.9, foot of the west channel
-     - 2 on M5
+     - x 244.8 and 244.9, foot of the east channel, beside ``core_clk``
+       (since commit defa5f0; run G3's third top pass)
+     - 2 on M3
    * - ``test_mode``, ``scan_en``, ``scan_in[5:0]``, ``scan_out[5:0]``
      - south
      - x 104.0 to 113.8, foot of the west channel

@@ -14,43 +14,49 @@
 # iterations (run Y2, no layer adjustments) or five (run Y1, with the route
 # stage's final adjustments), in about 35 minutes on three threads.
 #
-# Inside one session the global router routes nothing more once an
-# incremental route has been opened and closed (a full route after it left
-# 20,577 of 20,579 nets without guides, run Z), so the new global route is
-# made here, when the step's session has read the database and before
-# eco_begin opens the ECO's incremental route, with the step's own corner
-# and constraints loaded. The ECO's touched nets are then routed
-# incrementally on that route held in memory, and eco_route (mode all) gives
-# every net to the detailed router from its guides.
+# The new global route is made once the step's repair is placed (eco_place),
+# before eco_route: dropping the wires takes the SPEF's parasitics with them
+# (EST-0027, wire load models), so it must follow the judging and the repair
+# (a first try that dropped them when this file was read judged 79 hold
+# misses at FF that the extracted layout does not have; stopped). The
+# global router passes over a net that has a wire, so every signal net's
+# wire and guides go, the ECO's open incremental route is closed, every net
+# is routed globally again, and a new incremental route is opened for
+# eco_route, which routes the touched nets on it and gives every net to the
+# detailed router (mode all). Nothing times the layout between here and the
+# step's extraction.
 source [file join [file dirname [info script]] repair_rules.tcl]
 
 set level_eco_route all
 
-# The global router passes over a net that has a wire, so every signal
-# net's wire goes too (eco_route in the mode all destroys them anyway). The
-# step's timing stays on the SPEF read before.
-set dropped 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
+rename eco_place eco_place_shared
+proc eco_place {} {
+  eco_place_shared
+  global_route -end_incremental
+  set dropped 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+      incr dropped
+    }
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  global_route -critical_nets_percentage 0 -allow_congestion -congestion_iterations 20 -verbose
+  set unguided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0 &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
   }
-  foreach guide [$net getGuides] {
-    odb::dbGuide_destroy $guide
-    incr dropped
+  if {$unguided > 0} {
+    error "b0 rules: the new global route left $unguided nets without guides"
   }
+  puts "b0 rules: $dropped guides and every signal wire dropped, every net routed globally again"
+  global_route -start_incremental
 }
-global_route -allow_congestion -congestion_iterations 20 -verbose
-set unguided 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0 &&
-      [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  error "b0 rules: the new global route left $unguided nets without guides"
-}
-puts "b0 rules: $dropped guides and every signal wire dropped, every net routed globally again"
