@@ -219,3 +219,124 @@ every B0 sign-off run (the lane's was stopped with the run), the own checks
 and the hand-off are not reached. Run G3's build stays on this machine; a
 later session can resume it by the content signatures, and will say so.
 
+
+Resumption on a later session (commits defa5f0 to 0c0d15f)
+----------------------------------------------------------
+
+The next session found run G3's clone and build as they were left, and
+resumed the run in them by the content signatures, again with
+``make rxe_cluster-finish`` and ``make b0-finish-rxe_context_store`` in the
+same bare environment, after taking the commits below into the clone with
+``git pull``. Each restart printed which stage's inputs had changed; no
+partition's A0 stage ran again.
+
+The reset ports (commit defa5f0)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two pins that the second repair left belong to the reset inputs. Their
+repeater chains, traced on the final database::
+
+  core_rst_n -> input61 (112.4, 1.9) -> place18672 -> wire21131 -> wire21130 -> wire26899 -> wire26898 (111.8, 2.2)
+    -> [net26888, 130 um on M2 under the store] -> wire26897 (242.2, 1.6) -> wire21129 -> place18671
+    -> u_reset_sync.u_core_sync.stage_first/D (243.6, 24.8)
+  ctl_rst_n  -> input62 (112.3, 9.7) -> ... -> wire26917 (111.8, 1.6)
+    -> [net26907, 130 um on M2] -> wire26916 (242.2, 1.4) -> ... -> u_reset_sync.u_ctl_sync.stage_first/D (243.3, 16.5)
+
+The floorplan put both reset pins at the foot of the west channel, with the
+test and scan pins of lanes 0 to 2, while the placer puts the reset
+synchronizers at the foot of the east channel, beside ``core_clk`` and the
+control registers that they serve. Each reset input therefore crossed the
+die under the store. The fix is at that cause: the reset pins now stand at
+the east channel's foot with the clock (``level_pins`` in
+``flow/levels/rxe_cluster.tcl``; x 244.8 and 244.9 um on M3 in this pass,
+``doc/integration.rst`` updated). That change starts the top again from
+synthesis. On the new route stage's database the reset paths are two cells
+long (``core_rst_n`` to its synchronizer's D pin: 37.5 ps of arrival, one
+BUFx2).
+
+The top's third pass, from synthesis to GDS on twelve threads: synthesis
+26 s, floorplan 25 s, grid 79 s, placement 264 s, clock tree 523 s, route
+stage 2,758 s (global route without overflow, 0 router violations), repair
+2,376 s, finishing 219 s, GDS 47 s; 6,317 s in all. The route stage read
+setup -33.8 ps at SS on one input-port path (``in_tid[0]`` to
+``u_dispatcher.record_match``, SS and FF in one session). The repair,
+one corner a session::
+
+  round 1 FF  hold 3.3 ps at FF: no repair needed
+  round 1 SS  setup -23.3 ps at SS (1 endpoint), 6 transition misses (mended 6 nets: 3 drivers resized,
+              3 buffers inserted, 0 left): 3 added, 6 resized, 0 moved by legalization ...
+              18 nets routed again (mode touched) in 953 s, 0 router violations
+  round 2 FF  hold 3.3 ps at FF: no repair needed
+  round 2 SS  setup 7.2 ps at SS, 1 transition miss (mended 1 net: 1 buffer inserted, 0 left):
+              2 nets routed again (mode touched) in 955 s, 0 router violations
+
+Judged after it, one corner a session, in both modes: setup +7.2 ps at SS,
+hold +3.3 ps at FF (func and shift), 0 transition misses at SS and FF in
+either mode; hold buffers 5.04% of the top's cell area. The mend's lines
+include repeaters on ``scan_out[2]`` (two, in the west channel) and
+``cfg_bresp[1]`` (one), and no reset net.
+
+The store's B0 router failure, traced (runs Y1, Y2, Z; commits 5b63a21 and 0c0d15f)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The failed step's database (``5_3_step_2.odb``, the ECO placed and routed
+with the 30 violations) against its input (A0's final database):
+
+- In the window of the spot, (74 to 90, 92 to 105) um, 877 cells stood
+  before and 878 after; only two differ (``place7179`` resized and moved one
+  row, ``mend__08565_13201`` added), neither under a marker.
+- The global route guides of the 519 nets that cross the window differ
+  from A0's on seven nets only (``net7566``, ``net7023``, ``net7179``,
+  ``_08565_``, ``_08870_``, ``_09586_``, ``net13199``, all touched by the
+  ECO and routed by its incremental global route); every net that the
+  markers name keeps A0's guides.
+- A0's own repair of this store had routed every net from its guides twice
+  and ended clean in five iterations (6,379, 1,096, 1,023, 43, 0
+  violations); the B0 ECO's full attempt stuck at 30 from its sixth
+  iteration (6,522, 1,173, 950, 106, 34, 32, 30, ...).
+
+Scratch runs on that same failed placement, every signal wire and guide
+dropped and every net routed globally again in a new session, then the whole
+detailed routing (64 iterations at most, three threads each, beside the
+top's runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - global route
+     - router violations by iteration
+     - time
+   * - Y1
+     - the A0 route stage's final layer adjustments (M2 0.34, M3 0.40, M4 0.12, M5 0.12, M6 0.17) and its SRAM pin-channel adjustments; 0 overflow
+     - 6,092, 1,251, 1,055, 46, **0**
+     - 34 min 49 s
+   * - Y2
+     - no adjustments; 0 overflow
+     - 6,314, 1,198, 1,029, 67, 8, 6, 6, **0**
+     - 36 min 37 s
+
+So the placement routes; what failed was routing it from the kept guides
+together with the incremental route's new ones. Why those guides leave the
+spot unroutable for the detailed router was not found (the guides of the
+marked nets are A0's own); the fix routes around the question, by routing
+every net globally again as the scratch runs did.
+
+Run Z (scratch, no detailed routing) found how that can be done inside a
+repair step's session: the global router passes over every net that still
+has a wire (with the guides dropped but the wires kept, a full global route
+left 20,577 of 20,579 nets without guides), and once the wires are dropped
+it routes them all (20,579 nets, 20 s), also after an incremental route has
+been opened and closed in the same session.
+
+The store now has B0 rules of its own (``eco/b0/rxe_context_store_rules.tcl``,
+wired in the Makefile for the store only, so the lane's and the top's B0
+signatures stay as they were): the shared B0 mend, every net routed again
+(mode all, as in the store's A0 rules), and, after the step's repair is
+placed, every signal wire and guide dropped and a new global route of every
+net before the ECO's routing. The first try (commit 5b63a21) dropped them
+when the rules were read, before the step judged timing: the SPEF's
+parasitics went with the wires (EST-0027, wire load models), and the FF
+step judged 79 hold misses that the extracted layout does not have; it was
+stopped before its routing ended, and commit 0c0d15f moved the new global
+route after the repair (it wraps ``eco_place``).
