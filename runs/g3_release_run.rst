@@ -340,3 +340,107 @@ parasitics went with the wires (EST-0027, wire load models), and the FF
 step judged 79 hold misses that the extracted layout does not have; it was
 stopped before its routing ended, and commit 0c0d15f moved the new global
 route after the repair (it wraps ``eco_place``).
+
+The B0 store again, on commit 0c0d15f
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make b0-finish-rxe_context_store`` in the same clone (only the B0
+store's repair stage started again), four threads::
+
+  round 1 FF  hold 4.1 ps at FF: no repair needed
+  round 1 SS  setup 22.1 ps, 514 transition misses (mended 149 nets: 106 drivers resized, 43 buffers inserted,
+              0 left): 43 added, 106 resized ... 20579 nets routed again (mode all) in 1708 s, 0 router violations
+  round 2 FF  hold 1.1 ps at FF: 6 added ... 20585 nets routed again (mode all) in 1719 s, 0 router violations
+  round 2 SS  setup 12.1 ps, 326 transition misses (mended 88 nets: 59 resized, 29 inserted, 0 left):
+              ... 20614 nets routed again (mode all) in 2016 s, 0 router violations
+  round 3 FF  hold -3.0 ps at FF (1 endpoint): 7 added ... 20621 nets routed again (mode all) in 1788 s, 0 router violations
+  round 3 SS  setup 16.0 ps, 351 transition misses (mended 78 nets: 54 resized, 24 inserted, 4 left):
+              ... 20645 nets routed again (mode all) in 1799 s, 0 router violations
+  round 4 FF  hold 3.5 ps at FF: no repair needed
+
+The router failure is gone: the first transition step, which had stopped
+run G3 at 30 violations after 6,226 s, ended clean in 1,708 s, and so did
+every step after it. But the ECO does not converge: each step routes every
+net again from a new global route, so every net's wire changes, and the
+75 ps aim of B0 finds new misses on nets that the step did not touch (514,
+then 326, then 351 pins over 75 ps at SS; run B0b, which routed only the
+touched nets, went 499, 71, 38, 17). A hold step routes everything again
+too (round 3 FF: 7 buffers, 1,788 s). The run was stopped in round 4 after
+2 h 45 min, since two more rounds could not bring 351 misses to none; its
+steps had made 328 changes (cells added or resized, each step counted
+apart), about 1.6% of the store's instances.
+
+So routing every net again from new global routes mends the router's
+failure at the cost of the ECO's reach. The next step, not yet written:
+route only the touched nets as the shared B0 rules do, and take the new
+global route of every net only for a step whose touched routing leaves
+violations, which needs ``eco.tcl`` to offer it as its fallback in place of
+routing every net from its kept guides (a change to every level's repair
+signature, which the A0 results must then be shown not to follow).
+
+Sign-off runs on the resumed build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-rxe_cluster RECORD=1`` on the third pass's top (twelve
+threads), first on commit 0c0d15f::
+
+  FAIL  electrical   13 of 14 items passed, 204 s
+          fail pending/slew/*: nothing fails under the pending row rxe_cluster:electrical:slew/*: remove the row
+  PASS  slack        30 of 30 items passed, 206 s
+  PASS  lvs          7 of 7 items passed, 2075 s
+  PASS  routing      6 of 6 items passed, 2648 s
+  PASS  drc          3 of 3 items passed, 4806 s
+  SIGNOFF FAIL rxe_cluster (not signed off): 28 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every pin met 100 ps (worst ``cfg_rdata[4]`` 98.57 ps at SS,
+``u_context_store/ctx_req_data[166]`` 93.6 ps at TT and 94.0 ps at FF), so
+the transition row of ``signoff/pending`` was stale; it was removed (commit
+7c3c151), taken into the clone, and the whole run made again::
+
+  SIGNOFF PASS rxe_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures (``runs/signoff.csv``): setup +7.234 ps (func, SS), hold
++3.305 ps (FF, both modes), port-register skew 40.4 ps at SS against 62.5
+ps, IR drop 0.99%, DRC 0 on the 193 windows drawn (81,464 markers in the 19
+rules that stock blocks break too, not judged), routing rule item 2,128 s,
+power 123.45 mW of which 117.12 mW in the SRAM macros (estimate, typical-only
+SRAM model).
+
+``make signoff-rxe_lane_b0 RECORD=1`` (four threads) on the lane's B0 of this
+build::
+
+  SIGNOFF PASS rxe_lane_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+with setup +89.4 ps, hold +3.3 ps (B0's 10 ps hold uncertainty), 0.18% of
+instances changed and 0.07% moved (estimates).
+
+The project's own checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each A0 own check of ``make own-checks`` was run on its own in the clone
+(the B0 checks of the store and the top, and ``b0-faults``, need B0 builds
+that this run does not have, and were not run)::
+
+  PASS scan-shift-rxe_lane 61 s          PASS layout-rxe_context_store 62 s
+  PASS scan-shift-rxe_context_store 53 s PASS layout-rxe_cluster 99 s
+  PASS scan-shift-rxe_cluster 221 s      PASS layout-faults 346 s
+  PASS targets-rxe_lane 2 s              FAIL flat-timing-rxe_cluster 940 s
+  PASS targets-rxe_context_store 1 s     PASS flat-timing-faults 993 s
+  PASS targets-rxe_cluster 8 s           PASS reset-xsim 31 s
+  PASS layout-rxe_lane 57 s              PASS b0-check-rxe_lane 227 s
+
+Flat timing fails hold in every one of its four sessions::
+
+  PASS setup SS: worst slack 6.2 ps, TNS 0.0 ps
+  FAIL hold FF: worst slack -6.5 ps, TNS -42.4 ps
+
+The five worst hold paths run from lane 3's ``u_match_queue.hit_data[*]``
+registers to the top's ``u_match_merge.input_data[*]``. On the worst,
+``hit_data[44]`` to ``input_data[188]``, flat timing launches at 368.4 ps
+(lane 3's clock tree inside) and arrives at 421.0 ps, against 427.5 ps
+required; the top's sign-off, timing lane 3 through its FF view, has the
+lane's clock pin at 258.7 ps and 179.5 ps from there to ``hit_data[44]``
+(arrival 439.4 ps), where the flat netlist has 162.3 ps. Why the FF view's
+clock-to-output arc is 17 ps slower than the lane's own netlist was not
+traced (the views are written one corner a session); the top's hold repair
+works on the views and does not see the miss. Open.

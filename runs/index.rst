@@ -381,10 +381,10 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`g2_release_run`
    * - G3
      - all levels
-     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations; sign-off of the top not reached
-     - top +6.4 (flow, SS, after repair)
+     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations. Resumed in a later session: the reset pins moved beside the clock (commit defa5f0), the top's third pass to GDS in 6,317 s with no transition miss, SIGNOFF PASS for the top (29 passed) and for the lane's B0; flat timing of the top fails hold by 6.5 ps at FF; the store's B0 routed clean with new global routes but did not converge (514, 326, 351 misses) and was stopped
+     - top +7.2 (sign-off, SS)
      - 0
-     - top +4.1 (flow, FF)
+     - top +3.3 (sign-off, FF)
      - 0
      - 0 (router)
      - not read
@@ -397,6 +397,26 @@ placement. The records below the table give the cause and fix of each.
      - +9.1 (flow, FF)
      - 0
      - 0 (router)
+     - not read
+     - :doc:`g3_release_run`
+   * - Y1, Y2
+     - rxe_context_store
+     - scratch: run G3's failed B0 step database (the ECO placed, 30 router violations), every signal wire and guide dropped, every net routed globally again in a new session (Y1 with the A0 route stage's final layer and SRAM pin-channel adjustments, Y2 with none), then the whole detailed routing on three threads: 0 violations after five (Y1) and eight (Y2) iterations, in 35 and 37 minutes
+     - not timed
+     - not timed
+     - not timed
+     - 0 (both)
+     - 0 (router)
+     - not read
+     - :doc:`g3_release_run`
+   * - Z
+     - rxe_context_store
+     - scratch, global routing only, on the same database: with the guides dropped but the wires kept the global router leaves 20,577 of 20,579 nets without guides; with the wires dropped too it routes all 20,579 in 20 s, also after an incremental route opened and closed in the same session (the basis of the store's B0 rules, commit 0c0d15f)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
      - not read
      - :doc:`g3_release_run`
 

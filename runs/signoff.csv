@@ -5,20 +5,20 @@ rxe_cluster,bench_one_flow_bytes_per_cycle,0.459
 rxe_cluster,bench_scan_gbps,25.6
 rxe_cluster,bench_window_end_ns,84485
 rxe_cluster,bench_window_start_ns,79477.5
-rxe_cluster,cell_area_um2,3948.67
+rxe_cluster,cell_area_um2,4155.77
 rxe_cluster,core_area_um2,93344.9
 rxe_cluster,die_area_um2,94688.9
 rxe_cluster,excepted_endpoints,20
 rxe_cluster,exceptions,14
-rxe_cluster,hold_slack_ns,-0.003014
+rxe_cluster,hold_slack_ns,0.003305
 rxe_cluster,max_delays_ns,1.25
 rxe_cluster,multicycles,3
 rxe_cluster,period_ns,1.25
-rxe_cluster,power_mw,123.443
-rxe_cluster,setup_slack_ns,0.03068
+rxe_cluster,power_mw,123.454
+rxe_cluster,setup_slack_ns,0.007234
 rxe_cluster,synth_cells,18108
 rxe_cluster,timed_endpoints,18010
-rxe_cluster,wire_length_um,345865
+rxe_cluster,wire_length_um,347426
 rxe_context_store,bench_cycles,67827
 rxe_context_store,bench_nine_flows_bytes_per_cycle,3.192
 rxe_context_store,bench_one_flow_bytes_per_cycle,0.459
@@ -55,3 +55,23 @@ rxe_lane,setup_slack_ns,0.092159
 rxe_lane,synth_cells,14877
 rxe_lane,timed_endpoints,17222
 rxe_lane,wire_length_um,120695
+rxe_lane_b0,b0_changed_pct,0.178672
+rxe_lane_b0,b0_moved_pct,0.0663638
+rxe_lane_b0,bench_cycles,67827
+rxe_lane_b0,bench_nine_flows_bytes_per_cycle,3.192
+rxe_lane_b0,bench_one_flow_bytes_per_cycle,0.459
+rxe_lane_b0,bench_scan_gbps,25.6
+rxe_lane_b0,bench_window_end_ns,84485
+rxe_lane_b0,bench_window_start_ns,79477.5
+rxe_lane_b0,cell_area_um2,3001.99
+rxe_lane_b0,core_area_um2,10164.2
+rxe_lane_b0,die_area_um2,10604.4
+rxe_lane_b0,excepted_endpoints,0
+rxe_lane_b0,exceptions,4
+rxe_lane_b0,hold_slack_ns,0.003256
+rxe_lane_b0,period_ns,1.25
+rxe_lane_b0,power_mw,20.1634
+rxe_lane_b0,setup_slack_ns,0.089398
+rxe_lane_b0,synth_cells,14877
+rxe_lane_b0,timed_endpoints,17222
+rxe_lane_b0,wire_length_um,120775
