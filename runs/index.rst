@@ -452,14 +452,14 @@ otherwise.
      - 82 pins at SS
      - placement's repair buffers (BUFx2, BUFx3) drive 47 to 84 um each; extracted, they came up to 1.5 times the 80 ps that the repair aimed at on global routes
      - repair 35% below the limit at the top, and a transition step after routing
-     - 4 pins on two nets, buffered again by each repair round after routing and each time the new BUFx2 stood 130 um from its load (207 ps at SS). Cause of those: ``repair_design`` after routing had no parasitics for its new nets (EST-0027), and legalization moved its buffers up to 53.7 um; they are now mended at their drivers (mend.tcl), in the release run G1
-     - F6, M1
+     - 4 pins on two nets, buffered again by each repair round after routing and each time the new BUFx2 stood 130 um from its load (207 ps at SS). Cause of those: ``repair_design`` after routing had no parasitics for its new nets (EST-0027), and legalization moved its buffers up to 53.7 um; they are now mended at their drivers (mend.tcl). Run G3: 0 pins at SS, TT and FF after two more fixes (long single-load wires repeated, commit 6570112; the reset pins beside their synchronizers, commit defa5f0), worst 98.6 ps at SS
+     - F6, M1, G3
    * - transition, partition and top-level ports
      - 2 pins (the store's ``tbl_double_errors[0]``)
      - a partition's output driving a long net across the band
      - the transition step after routing; it buffered the store's ``ctx_req_data[131]`` in run F6 but passed over the two below in both rounds (not traced)
-     - 2 pins: lane 2's ``ctx_req_data[169]`` into the store (140.7 ps), the output port ``cfg_bresp[1]`` (126.4 ps); both now mended at their drivers (a BUFx12f at lane 2's pin, the port buffer swapped), in the release run G1
-     - F6, M1
+     - 2 pins: lane 2's ``ctx_req_data[169]`` into the store (140.7 ps), the output port ``cfg_bresp[1]`` (126.4 ps); both now mended at their drivers (a BUFx12f at lane 2's pin, the port buffer swapped). Run G3: 0 (the mend put a buffer on ``ctx_req_data[169]`` and a repeater on ``cfg_bresp[1]``)
+     - F6, M1, G3
    * - routing rule item
      - time-out after 90 minutes (patience 3)
      - the partitions' abstracts held 3.6 million M1 shapes, which the check's router loads for every window
@@ -470,5 +470,5 @@ otherwise.
      - 8,238 s route stage, 7,459 s of it detailed routing
      - the same shapes, in every worker of every iteration
      - the covered abstracts
-     - 3,986 s, 1,833 s of it detailed routing
-     - A1, F6
+     - 3,986 s, 1,833 s of it detailed routing; run G3's third pass: 2,758 s
+     - A1, F6, G3
