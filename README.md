@@ -60,7 +60,7 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The partitions' transition mend (port nets, `mend.tcl`) and the B0 rules of the partitions still take BUFx12f for the strongest buffer and would swap a stronger one down; only the top's rules keep it (commit 6570112, after run G3's `scan_out[3]`). No partition net met it in runs G2 and G3.
 - The B0 stage has run on run F4's lane and store (runs B0a, B0b) and on run G3's lane (SIGNOFF PASS) and store (open, above); the top's B0 ECO has not run on a database of the current flow (run B0c's trials were stopped), and the B0 sign-off runs of the store and the top and `make handoff` of the release run are not reached. `make handoff` of A0 was run on run F6's build outside the repository (every product written and read back).
 - The B0 repair aims data nets at 75 ps through a data-path limit in its own constraint copies; sign-off applies such a limit to the clock tree's first pins too, so the B0 sign-off copies keep 100 ps and the project's B0 check judges 75 ps on data pins.
-- CI with coverage takes 1,466 s (24 minutes) on an idle machine (clean clone of commit dc0e4fd, see Build and test), above the 20 minutes aimed at.
+- CI with coverage takes 1,466 to 1,593 s (24 to 27 minutes) on an idle machine (clean clones of commits dc0e4fd and 61d7e53, see Build and test), above the 20 minutes aimed at.
 - One flow sending back to back scans at 0.46 byte a cycle, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
 - Two scheduler faults planted in a scratch copy are caught by the protocol models but by no bench run, because the design never produces the timing that exposes them (see run B1).
@@ -95,7 +95,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-A clean clone of commit dc0e4fd passed it in 1,466 s (24 minutes) with nothing else running; commit a1a8c4f passed in 2,049 s (34 minutes) beside the release run's top, two sign-off runs and a B0 run (load 9 to 12 on 15 cores); commit 89d4282 passed in 1,588 s on a lighter load; before coverage was added, 14 to 27 minutes. It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
+A clean clone of commit 61d7e53 passed it in 1,593 s (27 minutes) with nothing else running, commit dc0e4fd in 1,466 s; commit a1a8c4f passed in 2,049 s (34 minutes) beside the release run's top, two sign-off runs and a B0 run (load 9 to 12 on 15 cores); commit 89d4282 passed in 1,588 s on a lighter load; before coverage was added, 14 to 27 minutes. It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
 
 Other targets:
 
