@@ -118,7 +118,7 @@ $(BUILD)/$(1)/sig/gds.sig: FORCE $(call routed_gds,$(1))
 	@$(STAMP) $$@ $(SCRIPTS)/stream.sh $(LAYOUT_TECH) $(call routed_gds,$(1))
 
 $(BUILD)/$(1)/sig/views.sig: FORCE
-	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/views.tcl $(SCRIPTS)/coarsen.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/views.tcl $(SCRIPTS)/hold_view.tcl $(SCRIPTS)/coarsen.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
 
 $(BUILD)/$(1)/sig/abstract.sig: FORCE
 	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/abstract.tcl $(call odb_scripts,$(1)) $(call sdc_file,$(1))
@@ -246,7 +246,7 @@ $(B0)/$(1)/sig/gds.sig: FORCE $(call b0_routed_gds,$(1))
 	@$(STAMP) $$@ $(SCRIPTS)/stream.sh $(LAYOUT_TECH) $(call b0_routed_gds,$(1))
 
 $(B0)/$(1)/sig/views.sig: FORCE $(B0_SDC)/.made
-	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/views.tcl $(SCRIPTS)/coarsen.tcl $(call odb_scripts,$(1)) $(call b0_sdc_file,$(1))
+	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/views.tcl $(SCRIPTS)/hold_view.tcl $(SCRIPTS)/coarsen.tcl $(call odb_scripts,$(1)) $(call b0_sdc_file,$(1))
 
 $(B0)/$(1)/5_2_route.odb: $(BUILD)/$(1)/6_final.odb $(B0)/$(1)/sig/start.sig
 	@$(RUN) $(B0)/$(1)/logs/5_1_start.log env $(call b0_env,$(1)) B0_START=$(BUILD)/$(1)/6_final.odb B0_START_SPEF=$(BUILD)/$(1)/6_final.spef \

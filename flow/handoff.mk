@@ -26,7 +26,7 @@ handoff_sdc_B0 = $(B0_DIR)/sdc
 # One corner a session, as for the partitions, on THREADS rather than TOP_THREADS.
 define top_views_rules
 $(1)/sig/top_views.sig: FORCE $(3)
-	@$$(STAMP) $$@ $$(SCRIPTS)/top_views.tcl $$(corner_scripts) $$(call odb_scripts,$$(TOP_LEVEL)) $(2) $(4)
+	@$$(STAMP) $$@ $$(SCRIPTS)/top_views.tcl $$(SCRIPTS)/hold_view.tcl $$(corner_scripts) $$(call odb_scripts,$$(TOP_LEVEL)) $(2) $(4)
 
 $(1)/top_views/$$(TOP_LEVEL).done: $(1)/6_final.odb $(1)/sig/top_views.sig
 	@$$(RUN) $(1)/logs/6_top_views_SS.log env $$(call handoff_env,$$(TOP_LEVEL),$(1),$(2)) CORNER=SS openroad -no_init -no_splash -exit $$(SCRIPTS)/top_views.tcl

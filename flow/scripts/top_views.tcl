@@ -60,6 +60,12 @@ proc replace_if_changed {file} {
 }
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib.tmp
+# The fast view's clocked outputs at their earliest arrival, as the partitions' (hold_view.tcl).
+source $::env(FLOW_DIR)/scripts/hold_view.tcl
+if {$corner eq "FF"} {
+  lassign [move_to_earliest $view_dir/${level}_$corner.lib.tmp [clocked_output_spreads]] count largest
+  puts [format "views: %d clocked output arcs of the fast view moved to their earliest arrival, by up to %.1f ps" $count $largest]
+}
 replace_if_changed $view_dir/${level}_$corner.lib
 
 # The abstract keeps the top's own shapes. With -bloat_occupied_layers the

@@ -33,6 +33,13 @@ proc replace_if_changed {file} {
   }
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib.tmp
+
+# HOLD VIEW (hold_view.tcl): the fast view's clocked outputs at their earliest arrival.
+source $::env(FLOW_DIR)/scripts/hold_view.tcl
+if {$corner eq "FF"} {
+  lassign [move_to_earliest $view_dir/${level}_$corner.lib.tmp [clocked_output_spreads]] count largest
+  puts [format "views: %d clocked output arcs of the fast view moved to their earliest arrival, by up to %.1f ps" $count $largest]
+}
 replace_if_changed $view_dir/${level}_$corner.lib
 # The abstract keeps the partition's own shapes rather than covering whole
 # layers. With every layer covered the top's first route estimate overflowed
