@@ -121,10 +121,14 @@ proc eco_touched_nets {} {
 # given guides for them alone and keeps every other net's wires. Where it
 # ends with violations, the nets that its markers name are taken up as well
 # (wires destroyed, routed globally and in detail again together with the
-# touched nets), up to twice; where violations still stand, every net is
-# routed again as below, and the result says so. In the store's SRAM pin
-# channels the router could not move the untouched neighbours of new hold
-# buffers (run G1: 6, then 498, 2,534 and 3,281 violations in four steps).
+# touched nets), up to level_eco_neighbour_rounds times (two unless the
+# level says otherwise); where violations still stand, every net is routed
+# again as below, and the result says so. A level whose kept guides do not
+# route (the B0 store: run G3) defines level_eco_fallback, which drops every
+# signal wire and guide and routes every net globally again first. In the
+# store's SRAM pin channels the router could not move the untouched
+# neighbours of new hold buffers (run G1: 6, then 498, 2,534 and 3,281
+# violations in four steps).
 #
 # all: every signal net loses its wires and keeps its guides, and the
 # detailed router routes the whole level again from the guides. On the
@@ -163,6 +167,7 @@ proc eco_route {touched drc_file iterations} {
   set pending $touched
   set routed_set $touched
   set neighbour_rounds 0
+  set neighbour_limit [expr {[info exists ::level_eco_neighbour_rounds] ? $::level_eco_neighbour_rounds : 2}]
   set how {}
   for {set attempt 1} {$attempt <= 5} {incr attempt} {
     if {$attempt > 1} {
@@ -286,7 +291,7 @@ proc eco_route {touched drc_file iterations} {
       }
       continue
     }
-    if {$neighbour_rounds < 2} {
+    if {$neighbour_rounds < $neighbour_limit} {
       # The nets that the markers name are taken up with the nets routed so far.
       incr neighbour_rounds
       set neighbours [eco_marker_nets $drc_file]
@@ -302,8 +307,14 @@ proc eco_route {touched drc_file iterations} {
       puts "eco: attempt $attempt ended with $violations violations; $added nets named by the markers are routed again with the [expr {[dict size $routed_set] - $added}] routed so far"
       continue
     }
-    lappend how "$violations violations after attempt $attempt: every net routed again"
-    puts "eco: attempt $attempt ended with $violations violations; every net is routed again from its guides"
+    if {[llength [info procs ::level_eco_fallback]] > 0} {
+      lappend how "$violations violations after attempt $attempt: every net routed again from a new global route"
+      puts "eco: attempt $attempt ended with $violations violations; every net is routed again from a new global route"
+      ::level_eco_fallback
+    } else {
+      lappend how "$violations violations after attempt $attempt: every net routed again"
+      puts "eco: attempt $attempt ended with $violations violations; every net is routed again from its guides"
+    }
     set mode all
     set pending [dict create]
   }
