@@ -300,13 +300,21 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR := $(BUILD)/ci
 
 # Each step is a make of its own, so that it reads the file lists that the
-# syntheses before it have written.
+# syntheses before it have written. The function checks (sign-off's RTL
+# items, twelve threads) read no build, so the lane's placement, its targets
+# and the early checks run beside them: in sequence the two took 26 to 29
+# minutes (about 14.5 of them the top's mutants, 12.5 placement, targets and
+# early checks), above the 20 aimed at.
 ci:
-	@$(MAKE) ci-function
-	@$(MAKE) ci-place
-	@$(MAKE) ci-targets
-	@$(MAKE) ci-early
-	@echo "ci: all checks passed"
+	@mkdir -p $(CI_DIR)
+	@$(MAKE) ci-function > $(CI_DIR)/function.log 2>&1 & function=$$!; \
+	$(MAKE) ci-place && $(MAKE) ci-targets && $(MAKE) ci-early; layout=$$?; \
+	wait $$function; status=$$?; \
+	echo "== function checks (beside the layout checks above)"; cat $(CI_DIR)/function.log; \
+	if [ $$status -ne 0 ]; then echo "ci: the function checks failed"; fi; \
+	if [ $$layout -ne 0 ]; then echo "ci: the placement, target or early checks failed"; fi; \
+	if [ $$status -ne 0 ] || [ $$layout -ne 0 ]; then exit 1; fi; \
+	echo "ci: all checks passed"
 
 # The three levels' function checks run side by side, each on THREADS cores.
 ci-function:
