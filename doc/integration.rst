@@ -10,8 +10,9 @@ registers and their rules are in :doc:`interface`, and the function in
 :doc:`spec`.
 
 The cluster is not yet signed off as a whole (see `Known limits and open
-items`_). Geometry of the partitions is that of run F4, whose layouts run F6
-reuses, and geometry of the top is that of run F6. Every timing, power and
+items`_). Revision A0 has SIGNOFF PASS at every level in run G3, whose
+partitions keep the floorplans of run F4; geometry of the top is that of run
+F6 unless a figure names run G3. Every timing, power and
 IR figure rests on the typical-only SRAM model and is an estimate.
 
 Outlines
@@ -518,7 +519,26 @@ written in a session of its own, because with several corners loaded the fast
 view takes the slow clock-to-output. The session reads a copy of the level's
 func-mode SDC without ``set_driving_cell``, since ``write_timing_model``
 counts the clock port's driving cell into every arc, and times with the built
-clock tree. The Liberty is written by ``write_timing_model``.
+clock tree. The Liberty is written by ``write_timing_model``, without the
+SDC's derating, which the top applies to the view's arcs.
+
+``write_timing_model`` gives each clocked output the latest arrival of its
+session, at the fast corner too. The fast view's clock-to-output arcs are
+therefore moved to each output's earliest arrival, rise and fall apart
+(``flow/scripts/hold_view.tcl``): by up to 7.7 ps on the lane and 10.9 ps on
+the store in run G3. The slow and typical views keep the latest arrival, for
+setup. So the FF view serves hold and the SS view setup; setup at FF and hold
+at SS across a partition's outputs read a little optimistic from the views,
+and flat timing (``make flat-timing-rxe_cluster``) checks both corners in
+full. The top's own hand-off views are written the same way.
+
+A view models a partition's clock pin as one lumped capacitance (the port
+net's load inside, 17.8 fF on the lane). With the partition's wire
+resistance, the driver at the top sees less: on run G3's top, the buffer that
+drives lane 3's clock pin took 24.0 ps at FF through the view and 18.7 ps in
+flat timing. A partition's outputs therefore launch a few picoseconds later
+through the views than in the flat netlist; the top's repair keeps 7 ps of
+hold after routing for that (``flow/levels/rxe_cluster_repair.tcl``).
 
 The top has no views in the flow, and ``make handoff`` writes its LEF and
 Liberty. A partition's abstract (LEF) is written in the SS session, with
@@ -575,33 +595,31 @@ only added or resized. Its targets are:
 - at most 2% of each level's cells moved by legalization
 - hold buffers at most 10% of each level's cell area
 
-The B0 runs are not done yet. The B0 pre-count of each level stands in the
-README under Targets and results, where the B0 figures will go once they
-are run.
+We have run B0 on the lane (SIGNOFF PASS in run G3: setup +89.4 ps, hold
++3.3 ps at 10 ps of uncertainty, 0.18% of instances changed, 0.07% moved).
+The store's B0 stops on router violations in its first transition step and
+the top's has not run (README, open items). The B0 pre-count of each level
+stands in the README under Targets and results.
 
 Known limits and open items
 ---------------------------
 
-- The cluster is not signed off. Run F6's sign-off of the top meets setup and
-  hold at every corner in both modes (worst setup +14.5 ps, worst hold
-  +4.6 ps) and passes DRC, LVS, IR and the routing rules, but leaves 6
-  transition misses at SS, 4 at TT and 4 at FF (worst 207 ps). Two of them
-  are on port nets, the cluster's output ``cfg_bresp[1]`` at 126.4 ps and
-  lane 2's output ``ctx_req_data[169]`` into the store at 140.7 ps, both at
-  SS.
-- The top has not been built with this pass's flow from a clean checkout. Run
-  F6's partitions are run F4's layouts. ``make signoff`` from an empty build is
-  the next release run.
-- The store's setup slack is +9.6 ps, on bank 6's read data (run Q1). Both
-  partitions' hold (+6.3 and +5.9 ps at sign-off) is below B0's 10 ps of hold
-  uncertainty.
+- The cluster is not signed off as a whole. A0 passes sign-off at every
+  level in run G3 (the top: setup +10.4 ps, hold +7.1 ps, 0 transition
+  misses, DRC, LVS, IR and the routing rules) and flat timing (hold +4.4 ps
+  at FF). B0 is signed off on the lane only.
+- The top's view of a partition models its clock pin as one lumped
+  capacitance, so the top reads a partition's outputs a few picoseconds late
+  for hold (3.1 ps on run G3's third pass). Flat timing is the check of
+  record across a partition's edge.
+- The store's setup slack is +22.1 ps and its hold +9.1 ps at sign-off, the
+  lane's hold +6.3 ps, both below B0's 10 ps of hold uncertainty.
 - The top's setup rests on a 45 ps repair margin. With 20 ps in run F4, the
   dispatcher's ``record_flow`` to ``predecessor_chunk`` path (27 logic
   levels) lost 37.8 ps from global route to the extracted layout.
 - The top's routes over the partitions (M5 and up) couple to them. Sign-off
   extracts the whole block flat, but the partitions' own views do not see
   that coupling.
-- The B0 ECO stage is not written yet.
 - Power-up needs both resets asserted together (see `Reset and power-up`_).
 - One flow sending back to back scans at 0.46 byte a cycle, because a single
   flow that fills every chunk must change lanes.

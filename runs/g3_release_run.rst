@@ -444,3 +444,110 @@ lane's clock pin at 258.7 ps and 179.5 ps from there to ``hit_data[44]``
 clock-to-output arc is 17 ps slower than the lane's own netlist was not
 traced (the views are written one corner a session); the top's hold repair
 works on the views and does not see the miss. Open.
+
+Resumption on a third session: the fast views and the top's fourth pass (commits d51f123 to 3a8c2d7)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+**Cause of the flat-timing miss.** In the lane's own FF session (its final
+database, SPEF and the views' SDC), ``hit_data[44]`` has one path from the
+clock port, whose earliest arrival is 189.0 ps and latest 196.4 ps without
+derating (179.5 and 206.3 ps with the SDC's 0.95 and 1.05). The FF view held
+the latest: OpenSTA's ``write_timing_model`` sets derating aside and keeps
+the maximum of a clocked output's arrivals, at every corner. The top's hold
+check then read lane 3's outputs 7.4 ps late. Judged again with the lane
+views rewritten (below), run G3's third-pass top read hold -3.4 ps at FF on
+``hit_data[35]`` and ``hit_data[44]`` (6 endpoints, TNS -12.5 ps), where it
+had read +3.3 ps.
+
+**Fix.** ``flow/scripts/hold_view.tcl`` (commit d51f123) moves each clocked
+output arc of a fast view to its earliest arrival, rise and fall apart
+(lane: 386 arcs, by up to 7.7 ps; store: 670 arcs, up to 10.9 ps). Only the
+FF views changed; the SS and TT views and the abstracts came out byte for
+byte as before.
+
+**What stays between the views and flat timing.** On that same top, after
+the fix, the repair's judging read -3.4 ps where flat timing read -6.5 ps.
+In the views a partition's clock pin is one lumped capacitance: the buffer
+that drives lane 3's clock pin took 24.0 ps at FF there and 18.7 ps in flat
+timing, whose partition nets keep their resistance. The top's clock tree
+itself read 1 to 3% slower per stage in the flow's session than in flat
+timing (``u_match_merge.input_data[188]`` clocked at 442.1 ps against 433.9
+ps), which was not traced. The top's hold floor after routing is therefore
+7 ps (commit 5138009, ``flow/levels/rxe_cluster_repair.tcl``).
+
+**The top, fourth pass** (floorplan to GDS on the new views, twelve threads,
+the partitions' views redone first)::
+
+  5_1_cts done in 618 s       5_2_route done in 2463 s (0 violations, 5 iterations)
+  5_3_repair done in 3309 s   6_finish done in 263 s     6_gds done in 37 s
+  round 1 FF  hold 5.4 ps at FF: 5 added ... 10 nets routed again (mode touched) in 983 s, 0 router violations
+  round 1 SS  setup 10.4 ps, 3 transition misses (mended 3 nets): 6 nets in 1001 s, 0 router violations
+  round 2 FF  hold 7.1 ps at FF: no repair needed
+  round 2 SS  1 transition miss (mended 1 net): 2 nets in 821 s, 0 router violations
+
+Floorplan to GDS took 7,161 s. ``make signoff-rxe_cluster RECORD=1``
+(commit 3a8c2d7, twelve threads, 3,748 s for its longest item, DRC)::
+
+  SIGNOFF PASS rxe_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third pass (sign-off)
+     - fourth pass (sign-off)
+   * - setup, SS func
+     - +7.2 ps
+     - +10.4 ps
+   * - hold, FF (both modes)
+     - +3.3 ps
+     - +7.1 ps
+   * - flat timing, hold at FF (func)
+     - -6.5 ps, TNS -42.4 ps
+     - +4.4 ps
+   * - flat timing, setup at SS (func)
+     - +6.2 ps
+     - +11.1 ps
+   * - port skew, IR drop
+     - 40.4 ps, 0.99%
+     - 41.2 ps, 0.99%
+   * - DRC, LVS, routing rules, transition
+     - pass
+     - pass (DRC 0 on the windows drawn)
+   * - power (estimate)
+     - 123.45 mW
+     - 123.45 mW
+
+Flat timing (``make flat-timing-rxe_cluster``) now passes in all four
+sessions; its skew item reads lanes 10.6 to 36.8 ps, the store 9.1 ps and
+the top 20.9 ps at FF against 62.5 ps.
+
+**Partitions again.** Commit 3a8c2d7 changes ``eco.tcl`` and so every
+level's repair signature. In a second clone (run H1, the store's build
+copied from run G3) the store's A0 repair ran again on that commit: the same
+summary lines, and the same repair and final databases, netlist, DEF and
+views byte for byte (the SPEF differs in its date line only). A check run
+in run G3's clone then started the lane's and the store's repair again: the
+lane's ran to the end with the same views (its repair needs no change), and
+the store's was stopped before it wrote anything, because the top's sign-off
+run was reading the partitions' layouts. The store's outputs were then
+touched in stage order, which their content allows by run H1, so that make
+takes them as current; nothing else was rebuilt.
+
+**The store's B0 ECO again** (run H1, commit 3a8c2d7): the touched nets
+first, and where that leaves violations, every net routed again from a new
+global route made in the same session::
+
+  round 1 FF  hold 4.1 ps at FF: no repair needed
+  eco: attempt 1: detailed routing, mode touched, 294 nets given
+  eco: attempt 1 ended with 30 violations; every net is routed again from a new global route
+  eco: attempt 2: detailed routing, mode all (6,526, 1,149, 1,146, 93, 33, 32, 32, 30, ... violations)
+  Error: repair.tcl, 138 repair: round 1 SS left 30 router violations
+
+The new global route made after a detailed routing in the same session
+holds the same 30 violations that every attempt of the first try held. Only
+a detailed routing that was the first of its session, from a new global
+route of every net, has routed this placement clean (commit 0c0d15f's
+steps, runs Y1 and Y2). Next: a step whose touched routing leaves
+violations runs again from its input in a new session with the new global
+route (``repair.sh``, as for DRT-1231). Open.

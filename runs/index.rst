@@ -381,10 +381,10 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`g2_release_run`
    * - G3
      - all levels
-     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations. Resumed in a later session: the reset pins moved beside the clock (commit defa5f0), the top's third pass to GDS in 6,317 s with no transition miss, SIGNOFF PASS for the top (29 passed) and for the lane's B0; flat timing of the top fails hold by 6.5 ps at FF; the store's B0 routed clean with new global routes but did not converge (514, 326, 351 misses) and was stopped
-     - top +7.2 (sign-off, SS)
+     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations. Resumed in a later session: the reset pins moved beside the clock (commit defa5f0), the top's third pass to GDS in 6,317 s with no transition miss, SIGNOFF PASS for the top (29 passed) and for the lane's B0; flat timing of the top fails hold by 6.5 ps at FF; the store's B0 routed clean with new global routes but did not converge (514, 326, 351 misses) and was stopped. Resumed again: the fast views' clocked outputs moved to their earliest arrival (the cause of the flat-timing miss), the top's fourth pass to GDS in 7,161 s from the floorplan, SIGNOFF PASS for the top (setup +10.4 ps, hold +7.1 ps), flat timing passes (hold +4.4 ps at FF)
+     - top +10.4 (sign-off, SS)
      - 0
-     - top +3.3 (sign-off, FF)
+     - top +7.1 (sign-off, FF)
      - 0
      - 0 (router)
      - not read
@@ -419,6 +419,16 @@ placement. The records below the table give the cause and fix of each.
      - not run
      - not read
      - :doc:`g3_release_run`
+   * - H1
+     - rxe_context_store
+     - a second clone of commit 3a8c2d7 with run G3's store build: the A0 repair again on the new ``eco.tcl`` gave the same databases, netlist and views byte for byte; the B0 ECO with touched routing and an in-session new global route as fallback stopped in round 1 SS on the same 30 router violations
+     - +22.1 (flow, SS)
+     - 0
+     - +9.1 (flow, FF)
+     - not run
+     - 30 (router, B0)
+     - not read
+     - :doc:`g3_release_run`
 
 Closing table: the top's misses of run F5 by class
 ==================================================
@@ -440,8 +450,8 @@ otherwise.
      - 1 endpoint: -2.2 ps at FF (func), -3.0 ps (shift)
      - the flow judged and repaired hold in sessions with SS and FF loaded and the SDC read before the parasitics, so the port budgets' reference register was another than sign-off's (+2.5 ps where sign-off read -2.2); no repair ran after routing
      - judging one corner a session with the parasitics first (judge.tcl); the repair stage after routing with a hold step at FF (repair.sh)
-     - 0: hold met at every corner in both modes
-     - J1, F6
+     - 0: hold met at every corner in both modes. Run G3's third pass then missed hold by 6.5 ps in flat timing on lane 3's outputs, since the fast views held each clocked output's latest arrival; with the fast views at the earliest arrival and a 7 ps hold floor after routing, its fourth pass has +7.1 ps at sign-off and +4.4 ps in flat timing
+     - J1, F6, G3
    * - transition, clock
      - 2 pins (``wire21102/A`` 137 ps at SS, the divider gate's clock pin 101.6 ps at TT)
      - the trunk's buffers, legalized off the store, left one 136 um wire

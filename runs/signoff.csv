@@ -5,20 +5,20 @@ rxe_cluster,bench_one_flow_bytes_per_cycle,0.459
 rxe_cluster,bench_scan_gbps,25.6
 rxe_cluster,bench_window_end_ns,84485
 rxe_cluster,bench_window_start_ns,79477.5
-rxe_cluster,cell_area_um2,4155.77
+rxe_cluster,cell_area_um2,4162.05
 rxe_cluster,core_area_um2,93344.9
 rxe_cluster,die_area_um2,94688.9
 rxe_cluster,excepted_endpoints,20
 rxe_cluster,exceptions,14
-rxe_cluster,hold_slack_ns,0.003305
+rxe_cluster,hold_slack_ns,0.007126
 rxe_cluster,max_delays_ns,1.25
 rxe_cluster,multicycles,3
 rxe_cluster,period_ns,1.25
-rxe_cluster,power_mw,123.454
-rxe_cluster,setup_slack_ns,0.007234
+rxe_cluster,power_mw,123.447
+rxe_cluster,setup_slack_ns,0.010359
 rxe_cluster,synth_cells,18108
 rxe_cluster,timed_endpoints,18010
-rxe_cluster,wire_length_um,347426
+rxe_cluster,wire_length_um,347510
 rxe_context_store,bench_cycles,67827
 rxe_context_store,bench_nine_flows_bytes_per_cycle,3.192
 rxe_context_store,bench_one_flow_bytes_per_cycle,0.459

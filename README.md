@@ -2,13 +2,10 @@
 
 The RXE cluster scans network payload for bounded-repetition regular expressions at 25.6 Gb/s. It runs a 64-state DFA over 16 byte classes whose transition records carry counter guards, so a rule such as `x{n,m}` costs one 11-bit counter instead of thousands of states. Four lanes scan one byte a cycle each at 800 MHz, each lane interleaving two flows, and a shared context store parks the state of 2,048 flows between segments. It is built in ASAP7 as three hardened levels: `rxe_lane` (placed four times), `rxe_context_store` and the top `rxe_cluster`, with 24 SRAM macros in all.
 
-The design is **not signed off** as a whole: A0 has SIGNOFF PASS at every level (run G3, below), but flat timing of the A0 top still misses hold by 6.5 ps, and B0 is signed off on the lane only. Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5, and rebuilt and signed off with the current flow in run G2). The top goes through the flow to GDS; its last whole sign-off run of a clean-checkout build is run F5's (SIGNOFF FAIL on one hold path, 86 transition pins and the routing rule item's time-out). Run F6 built the top again from synthesis with this pass's flow (covered partition abstracts, the clock trunk buffered again, a 35% transition margin, judging one corner a session and two repair rounds after routing) on run F4's partitions, in a fresh clone whose partition signatures were written again outside the stages (see its record): its route stage took 3,986 s instead of 8,238 s, and its sign-off run meets setup and hold at every corner in both modes; it leaves 6 transition misses at SS, which stand in `signoff/pending`. Its routing rule item now ends, in 44 minutes, and passes, and DRC and LVS pass. That run's verdict is SIGNOFF FAIL on those transition pins (open), on the hold and routing rows of `signoff/pending` under which nothing failed any more (now removed), on `levels` (the clone held the partitions' builds but not their own sign-off runs) and on `record` (`runs/signoff.csv` holds run F5's figures). RTL freeze is declared at commit 736e93c (see below).
+![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run G3, fourth pass, the flow's final database)](runs/img/rxe_cluster_final.png)
 
-Since then the repair after routing mends each transition miss at its driver (run M1), and the B0 timing ECO, its sign-off configurations, its own target check and `make handoff` are in the flow. The release run G1 (`make signoff` from a clean clone) found that the repair's routing of only the touched nets could not work in the store's SRAM pin channels (3,281 router violations, run G1). The partitions now route every net again from its guides after each repair step (commit fb3a187), and mend their own port nets at their drivers (a1a8c4f). Run G2 signed both partitions off again on those commits and was lost with its machine before its top was finished.
+The design is **not signed off** as a whole. Revision A0 has SIGNOFF PASS at every level in the release run G3 (`make signoff RECORD=1` from a clean clone, resumed in three later sessions on the same build by the content signatures, as its record says): `rxe_lane` (setup +92.2 ps, hold +6.3 ps), `rxe_context_store` (setup +22.1 ps, hold +9.1 ps) and `rxe_cluster` on its fourth pass (setup +10.4 ps, hold +7.1 ps, 29 items passed in both modes at SS, TT and FF, commit 3a8c2d7). The project's own A0 checks pass on that build, flat timing of the top included (hold +4.4 ps at FF). Revision B0 is signed off on the lane only (SIGNOFF PASS `rxe_lane_b0`); the store's B0 ECO stops on router violations and the top's has not run, and both stand in `signoff/pending`. The figures of this README come from commit 3a8c2d7 unless a row names an earlier run.
 
-The release run G3 (`make signoff RECORD=1` from a clean clone of commit 7ab9ee0, empty build and `HOME`, bare environment, resumed twice in later sessions on the same build by the content signatures, as its record says) rebuilt both partitions line for line as run G2 did and signed them off again: **SIGNOFF PASS** for `rxe_lane` (setup +92.2 ps, hold +6.3 ps) and `rxe_context_store` (setup +22.1 ps, hold +9.1 ps). Its top took three passes in that build. The first left the output port `scan_out[3]` at 149.3 ps (fixed by commit 6570112), the second two reset inputs that crossed the die under the store on M2 (153.3 and 151.6 ps). With the reset pins moved to the east channel beside the clock and the synchronizers (commit defa5f0), the third pass (synthesis to GDS in 6,317 s on twelve threads) has no transition miss. Its whole sign-off run in both modes passed every item but one, a stale row of `signoff/pending` under which nothing failed any more (setup +7.2 ps, hold +3.3 ps, worst transition 98.6 ps at SS, DRC 0 on the 193 windows drawn, LVS, IR 0.99%). The row is removed (commit 7c3c151), and a second whole run on that commit gave **SIGNOFF PASS** for `rxe_cluster` (29 passed, every timing, electrical, DRC, LVS, IR, routing, bench, coverage and mutant item, in both modes at SS, TT and FF). The project's own A0 checks on that build pass (scan shift through every chain of every level, floorplan, scan and layout targets with their planted faults, the planted faults of flat timing, the four-state reset simulation) but one: flat timing of the top fails hold at FF by 6.5 ps on lane 3's `hit_data` into the top's match merge, which the top's sign-off, timing lane 3 through its FF view, reads met (see open items). The lane's B0 ECO signed off (**SIGNOFF PASS** `rxe_lane_b0`: setup +89.4 ps, hold +3.3 ps with the B0 uncertainty, 0.18% of instances changed, 0.07% moved). The store's B0 ECO is open: its router failure of the first attempt is traced and fixed (every net routed again from a new global route, commit 0c0d15f), but that way each step changes every net's wire and the 75 ps aim finds new misses each round (514, 326, 351 pins over 75 ps at SS), so the run was stopped in its fourth round. The top's B0 ECO, the B0 sign-off runs of the store and the top, and the hand-off of the release run are not reached; see run G3's record.
-
-![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run G3, third pass, the flow's final database)](runs/img/rxe_cluster_final.png)
 
 ## Targets and results
 
@@ -17,28 +14,38 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | target | specification | measured | run |
 |---|---|---|---|
 | scan rate, sustained workload | at least 25.6 Gb/s | 25.600 Gb/s (4.000 bytes a cycle over 4,006 cycles) | B1, S2, S3 |
-| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +22.1 ps, hold +9.1 ps (sign-off of runs G2 and G3); top: every setup and hold item met at SS, TT and FF in both modes, worst setup +7.2 ps at SS and worst hold +3.3 ps at FF (sign-off of run G3's third pass). Flat timing of that top: setup +6.2 ps at SS, hold -6.5 ps at FF, TNS -42.4 ps (the five paths reported all run from lane 3's `hit_data` into `u_match_merge`): miss | G2, G3 |
+| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +22.1 ps, hold +9.1 ps (sign-off of runs G2 and G3); top: every setup and hold item met at SS, TT and FF in both modes, worst setup +10.4 ps at SS and worst hold +7.1 ps at FF (sign-off of run G3's fourth pass). Flat timing of that top: setup +11.1 ps at SS, hold +4.4 ps at FF (the third pass missed hold by 6.5 ps there, see run G3) | G2, G3 |
 | control and scan clocks | 400 MHz divided, 100 MHz shift | shift mode timed by sign-off at every level; the top's ctl_clk is built behind the divider's gate; the top meets hold in the shift mode at every corner (sign-off of run F6; flat timing +2.3 ps at FF) | F2, C1, F6 |
 | uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC; B0's copies come from `eco/b0/sdc.patch` | |
 | B0 ECO, lane | hold 10 ps, 75 ps on data nets, setup met, at most 3% added or resized and 2% moved, hold buffers at most 10% | SIGNOFF PASS `rxe_lane_b0` on run G3's lane: setup +89.4 ps, hold +3.3 ps, 0.18% of instances changed, 0.07% moved (sign-off); the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF); estimates | B0a, G3 |
-| B0 ECO, store | as for the lane | on run F4's store (run B0b): setup +8.6 ps, hold +3.3 ps, changed 0.95%, moved 0.36%, its sign-off run passed all but the record row. On run G3's store: the first try failed on 30 router violations; with every net routed again from a new global route (commit 0c0d15f) every step routed clean, but the misses over 75 ps did not converge (514, 326, 351 pins at SS in three rounds), and the run was stopped: miss | B0b, G3 |
-| B0 ECO, top | as for the lane | not reached on run G3's build (run B0c's two trials on earlier databases were stopped) | B0c |
+| B0 ECO, store | as for the lane | on run F4's store (run B0b): setup +8.6 ps, hold +3.3 ps, changed 0.95%, moved 0.36%, its sign-off run passed all but the record row. On run G3's store: the first try failed on 30 router violations; with every net routed again from a new global route (commit 0c0d15f) every step routed clean, but the misses over 75 ps did not converge (514, 326, 351 pins at SS in three rounds); with touched routing and that route as an in-session fallback (commit 3a8c2d7) the first transition step stopped on the same 30 violations: miss | B0b, G3, H1 |
+| B0 ECO, top | as for the lane | not run on run G3's fourth-pass top (run B0c's two trials on earlier databases were stopped): miss | B0c |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
-| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 0 misses at SS, TT and FF in both modes, worst 98.6 ps at SS on `cfg_rdata[4]` (sign-off of run G3's third pass; run F6: 6 pins at SS, worst 207 ps) | G3 |
+| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 0 misses at SS, TT and FF in both modes (sign-off of run G3's fourth pass; third pass worst 98.6 ps at SS on `cfg_rdata[4]`; run F6: 6 pins at SS, worst 207 ps) | G3 |
 | hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%, top 5.21% (layout check of run G3's third pass) | F2, G3 |
 | B0 pre-count | 3% of instances | lane 24 of 587, store 146 of 594 changes, top 173 of 970 (run G3's third pass; run F5: 655 of 888) | F2, G3 |
 | SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 7.56% of cells (run G3's third pass) | F2, G3 |
 | starting utilization | lane 52%, store 50% | lane 53.1%, store 51.8%; top 77.2% over its L (80,358 um2 of core, partitions counted as macros) | P1, P2, T4 |
 | plain channels at the top | at most 12 um | 11.98, 9.98 and 9.99 um (layout check); the dispatcher band (27 um) is the marked band for top logic | T4, F6 |
-| top's layout | a GDS and a whole sign-off run in both modes | SIGNOFF PASS of run G3's third pass (commit 7c3c151): DRC 0 violations on the 193 windows drawn, LVS, IR, the routing rule item (2,128 s) and every design check pass | G3 |
-| skew at port registers | within 5% of the period (62.5 ps) of the mean of all port registers (flat timing, func mode) | top 40.4 ps at SS (sign-off's clocks item, run G3); flat timing of run G3's top at FF: lanes 11.2 to 32.1 ps, store 8.5 ps, top 20.8 ps | F6, G3 |
+| top's layout | a GDS and a whole sign-off run in both modes | SIGNOFF PASS of run G3's fourth pass (commit 3a8c2d7): DRC 0 violations on the windows drawn, LVS, IR, the routing rule item and every design check pass (the third pass signed off too, commit 7c3c151) | G3 |
+| skew at port registers | within 5% of the period (62.5 ps) of the mean of all port registers (flat timing, func mode) | top 41.2 ps (sign-off, run G3's fourth pass); flat timing of that top at FF: lanes 10.6 to 36.8 ps, store 9.1 ps, top 20.9 ps | F6, G3 |
 | routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
-| static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33%; top 0.99% (sign-off of run G3's third pass) | F2, G3 |
+| static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33%; top 0.99% (sign-off of run G3's fourth pass) | F2, G3 |
 | planned cells | lane 15,000, store 13,500, top 18,000 (corrected plan) | 14,877, 13,516, 18,108 at synthesis; 19,570, 19,847 and 32,337 placed, 130,464 in the cluster (layout check of run G3's third pass; run F5: 29,626 and 127,722) | F2, G3 |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 96.7% and 90%, store 93.3% and 75%; top 96.7% and 90% | F2, F5 |
 | coverage | 90% of lines and branches | lane 100% and 99.3%, store 100% and 95.3%, top 99.42% and 98.21%, no exclusions | F2, F5 |
 | scan chains | every flop but the synchronizers, balanced within 10% | every level's final netlist shifts through every chain, the top's ten chains (2,257 to 2,258 flops) through all five partitions; no chain ends on a synchronizer stage | F2, F5 |
 | control outputs after reset | none unknown, ctl_phase included | none unknown in any release order (four-state simulation) | V1 |
+
+## How the release run got here
+
+Both partitions pass a whole sign-off run in both modes (SIGNOFF PASS), rebuilt from a clean checkout (runs F2 and F4, signed off again in run F5, and rebuilt and signed off with the current flow in run G2). The top goes through the flow to GDS; its last whole sign-off run of a clean-checkout build is run F5's (SIGNOFF FAIL on one hold path, 86 transition pins and the routing rule item's time-out). Run F6 built the top again from synthesis with this pass's flow (covered partition abstracts, the clock trunk buffered again, a 35% transition margin, judging one corner a session and two repair rounds after routing) on run F4's partitions, in a fresh clone whose partition signatures were written again outside the stages (see its record): its route stage took 3,986 s instead of 8,238 s, and its sign-off run meets setup and hold at every corner in both modes; it leaves 6 transition misses at SS, which stand in `signoff/pending`. Its routing rule item now ends, in 44 minutes, and passes, and DRC and LVS pass. That run's verdict is SIGNOFF FAIL on those transition pins (open), on the hold and routing rows of `signoff/pending` under which nothing failed any more (now removed), on `levels` (the clone held the partitions' builds but not their own sign-off runs) and on `record` (`runs/signoff.csv` holds run F5's figures). RTL freeze is declared at commit 736e93c (see below).
+
+Since then the repair after routing mends each transition miss at its driver (run M1), and the B0 timing ECO, its sign-off configurations, its own target check and `make handoff` are in the flow. The release run G1 (`make signoff` from a clean clone) found that the repair's routing of only the touched nets could not work in the store's SRAM pin channels (3,281 router violations, run G1). The partitions now route every net again from its guides after each repair step (commit fb3a187), and mend their own port nets at their drivers (a1a8c4f). Run G2 signed both partitions off again on those commits and was lost with its machine before its top was finished.
+
+The release run G3 (`make signoff RECORD=1` from a clean clone of commit 7ab9ee0, empty build and `HOME`, bare environment, resumed twice in later sessions on the same build by the content signatures, as its record says) rebuilt both partitions line for line as run G2 did and signed them off again: **SIGNOFF PASS** for `rxe_lane` (setup +92.2 ps, hold +6.3 ps) and `rxe_context_store` (setup +22.1 ps, hold +9.1 ps). Its top took three passes in that build. The first left the output port `scan_out[3]` at 149.3 ps (fixed by commit 6570112), the second two reset inputs that crossed the die under the store on M2 (153.3 and 151.6 ps). With the reset pins moved to the east channel beside the clock and the synchronizers (commit defa5f0), the third pass (synthesis to GDS in 6,317 s on twelve threads) has no transition miss. Its whole sign-off run in both modes passed every item but one, a stale row of `signoff/pending` under which nothing failed any more (setup +7.2 ps, hold +3.3 ps, worst transition 98.6 ps at SS, DRC 0 on the 193 windows drawn, LVS, IR 0.99%). The row is removed (commit 7c3c151), and a second whole run on that commit gave **SIGNOFF PASS** for `rxe_cluster` (29 passed, every timing, electrical, DRC, LVS, IR, routing, bench, coverage and mutant item, in both modes at SS, TT and FF). The project's own A0 checks on that build pass (scan shift through every chain of every level, floorplan, scan and layout targets with their planted faults, the planted faults of flat timing, the four-state reset simulation) but one: flat timing of the top fails hold at FF by 6.5 ps on lane 3's `hit_data` into the top's match merge, which the top's sign-off, timing lane 3 through its FF view, reads met (see open items). The lane's B0 ECO signed off (**SIGNOFF PASS** `rxe_lane_b0`: setup +89.4 ps, hold +3.3 ps with the B0 uncertainty, 0.18% of instances changed, 0.07% moved). The store's B0 ECO is open: its router failure of the first attempt is traced and fixed (every net routed again from a new global route, commit 0c0d15f), but that way each step changes every net's wire and the 75 ps aim finds new misses each round (514, 326, 351 pins over 75 ps at SS), so the run was stopped in its fourth round. The top's B0 ECO, the B0 sign-off runs of the store and the top, and the hand-off of the release run are not reached; see run G3's record.
+
+In a third session the cause of that flat-timing miss was found: `write_timing_model` keeps each clocked output's latest arrival at the fast corner too, so the top read lane 3's outputs 7.4 ps late. The fast views now carry the earliest arrival (`flow/scripts/hold_view.tcl`), the top keeps 7 ps of hold after routing for the lumped clock-pin load of the views, and the top's fourth pass (floorplan to GDS in 7,161 s) signed off and passes flat timing. The store's B0 ECO, tried with touched routing and a new global route in the same session as fallback (run H1), stopped on the same 30 router violations.
 
 ## RTL freeze
 
@@ -46,12 +53,12 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 
 ## Open items
 
-- Flat timing of run G3's third top (the top on the partitions' own netlists and parasitics) fails hold at FF: -6.5 ps, TNS -42.4 ps, on paths from lane 3's port registers `u_match_queue.hit_data[*]` to the top's `u_match_merge.input_data[*]`, where the top's sign-off run, which times lane 3 through its FF view, reads hold met (+3.3 ps worst over the top). On the worst path the view gives lane 3's clock pin to `hit_data[44]` as 179.5 ps, while the flat netlist gives 162.3 ps (lane 3's internal clock 109.7 ps, the register and two cells 52.6 ps). Why the FF view is 17 ps slow on that arc was not traced; the views are written one corner a session. Until it is, the top's hold repair does not see these paths.
+- The top times its partitions through their views, where a partition's clock pin is one lumped capacitance: on run G3's third-pass top, with the new fast views, the flow read hold 3.1 ps better than flat timing on lane 3's outputs (the buffer at lane 3's clock pin 24.0 ps against 18.7 ps), and the top's own clock tree read 1 to 3% slower per stage in the flow's session than in flat timing (not traced). The top keeps 7 ps of hold after routing for it; flat timing is the check of record for paths across a partition's edge.
 - The repair after routing routes only the nets whose pins changed, and the router keeps every other net's wires in its first iteration (run A1c: all 30,492 other nets the same), but its later iterations rip up neighbours of new violations: in run F6's repair 63 untouched nets were routed again, four of them clock nets. Holding the other wires (special nets in a scratch session, the changed wiring spliced back) is not written. A step costs 8 to 16 minutes at the top on twelve threads, since the router passes over the whole die.
 - The flow's stages before routing still judge and repair with SS and FF in one session and the SDC read before any parasitics (the port budgets' reference register then differs from sign-off's); the repair after routing judges as sign-off does (run J1). In the shift mode the flow's sessions leave 951 of the top's 3,770 registers without a scan_clk arrival (their clock gates' test enable is held at 1, which OpenSTA does not pass), so the reference register there still differs from sign-off's by about 2 ps; hold after routing is repaired to 3 ps in the func mode for it.
 - Run G3's first two top passes left transition misses (`scan_out[3]` at 149.3 ps, then the two reset inputs at 153.3 and 151.6 ps, laid on M2 under the store); both causes are fixed (a mend that keeps strong drivers and repeats long wires, commit 6570112; the reset pins beside the clock, commit defa5f0), and the third pass has none.
-- The store's B0 ECO is open. In run G3 it first failed on 30 router violations that no attempt cleared, in one spot of the crossbar's port 3 queue; the same placement routes clean from a new global route of every net (runs Y1, Y2), though why the kept guides do not was not found. The store's B0 rules (commit 0c0d15f) therefore route every net again from a new global route in every step: every step then routed clean, but every net's wire changed each time and the misses over 75 ps came back on untouched nets (514, 326, 351 pins at SS in three rounds; routing only the touched nets, run B0b went 499, 71, 38, 17), so the run was stopped. Next: route only the touched nets, and take the new global route only for a step whose touched routing fails, as the fallback of `eco.tcl`.
-- Run X1 showed that the flow's results do not depend on the thread count (the store on eight threads gave run G3's databases, views and layout bit for bit, in 4,821 s against 6,800 s). Running the store on eight threads is held back until run G3 ends, since it would change the store's signatures in that run's clone.
+- The store's B0 ECO is open. Its first transition step (514 data pins over 75 ps at SS) stops on 30 router violations in one spot of the crossbar's port 3 queue whenever the detailed router routes it after an earlier detailed routing in the same session, from kept guides or from a new global route of every net (runs G3 and H1); a detailed routing that is the first of its session, from a new global route of every net, routes it clean (runs Y1, Y2, commit 0c0d15f), but routing every net again in every step did not converge (514, 326, 351 misses). Next: run such a step again from its input in a new session with the new global route (`repair.sh`, as for DRT-1231), and route only the touched nets otherwise. The top's B0 ECO waits for it. Both stand in `signoff/pending`.
+- Run X1 showed that the flow's results do not depend on the thread count (the store on eight threads gave run G3's databases, views and layout bit for bit, in 4,821 s against 6,800 s). Running the store on eight threads is held back while run G3's build is in use, since it would change the store's signatures there.
 - The store's setup slack is +9.6 ps, on bank 6's read data to the response registers (run Q1): the far bank, the SRAM's clock 67 ps late behind its hold buffer, and seven repair buffers that detour on the last net. Not changed in this pass. Both partitions' hold (+6.3 and +5.9 ps at sign-off) is below the B0 stepping's 10 ps.
 - The top's setup after routing rests on repairing it to 45 ps on the estimates (`level_setup_margin` of the top, commit 48b3a98): in run F4, with 20 ps, the dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) lost 37.8 ps from global route to the extracted layout. If later changes take that margin away, the path calls for an RTL change (a pipeline stage or a shallower compare), which the freeze admits with that report line.
 - Flat timing judges the port registers' skew in the func mode only, for the same reason as the shift-mode item above.
@@ -60,7 +67,6 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The partitions' transition mend (port nets, `mend.tcl`) and the B0 rules of the partitions still take BUFx12f for the strongest buffer and would swap a stronger one down; only the top's rules keep it (commit 6570112, after run G3's `scan_out[3]`). No partition net met it in runs G2 and G3.
 - The B0 stage has run on run F4's lane and store (runs B0a, B0b) and on run G3's lane (SIGNOFF PASS) and store (open, above); the top's B0 ECO has not run on a database of the current flow (run B0c's trials were stopped), and the B0 sign-off runs of the store and the top and `make handoff` of the release run are not reached. `make handoff` of A0 was run on run F6's build outside the repository (every product written and read back).
 - The B0 repair aims data nets at 75 ps through a data-path limit in its own constraint copies; sign-off applies such a limit to the clock tree's first pins too, so the B0 sign-off copies keep 100 ps and the project's B0 check judges 75 ps on data pins.
-- CI with coverage takes 1,466 to 1,593 s (24 to 27 minutes) on an idle machine (clean clones of commits dc0e4fd and 61d7e53, see Build and test), above the 20 minutes aimed at.
 - One flow sending back to back scans at 0.46 byte a cycle, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
 - Two scheduler faults planted in a scratch copy are caught by the protocol models but by no bench run, because the design never produces the timing that exposes them (see run B1).
@@ -95,7 +101,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-A clean clone of commit 61d7e53 passed it in 1,593 s (27 minutes) with nothing else running, commit dc0e4fd in 1,466 s; commit a1a8c4f passed in 2,049 s (34 minutes) beside the release run's top, two sign-off runs and a B0 run (load 9 to 12 on 15 cores); commit 89d4282 passed in 1,588 s on a lighter load; before coverage was added, 14 to 27 minutes. It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
+Since commit fce36fc the lane's placement, targets and early checks run beside the function checks: a clean clone of that commit passed in 897 s (15 minutes) with one four-thread check running beside it. Before that, in sequence, a clean clone of commit 61d7e53 passed in 1,593 s (27 minutes) with nothing else running, commit dc0e4fd in 1,466 s; commit a1a8c4f passed in 2,049 s (34 minutes) beside the release run's top, two sign-off runs and a B0 run (load 9 to 12 on 15 cores); commit 89d4282 passed in 1,588 s on a lighter load; before coverage was added, 14 to 27 minutes. It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
 
 Other targets:
 
