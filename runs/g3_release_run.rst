@@ -551,3 +551,16 @@ route of every net, has routed this placement clean (commit 0c0d15f's
 steps, runs Y1 and Y2). Next: a step whose touched routing leaves
 violations runs again from its input in a new session with the new global
 route (``repair.sh``, as for DRT-1231). Open.
+
+The project's own checks of the top on the fourth pass, each run alone in
+the clone (the partitions' own checks of the earlier session stand, since
+their databases did not change)::
+
+  PASS flat-timing-rxe_cluster 940 s   PASS targets-rxe_cluster 6 s
+  PASS scan-shift-rxe_cluster 254 s    PASS layout-rxe_cluster 138 s
+
+The layout check reads hold buffers at 5.29% of the top's cell area, SLVT at
+7.37% of 32,400 cells and a B0 pre-count of 171 changes of 972. The planted
+faults of the layout and flat-timing checks (``layout-faults``,
+``flat-timing-faults``) were still running at landing and are not counted
+here.

@@ -22,16 +22,16 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | B0 ECO, top | as for the lane | not run on run G3's fourth-pass top (run B0c's two trials on earlier databases were stopped): miss | B0c |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
 | max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 0 misses at SS, TT and FF in both modes (sign-off of run G3's fourth pass; third pass worst 98.6 ps at SS on `cfg_rdata[4]`; run F6: 6 pins at SS, worst 207 ps) | G3 |
-| hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%, top 5.21% (layout check of run G3's third pass) | F2, G3 |
-| B0 pre-count | 3% of instances | lane 24 of 587, store 146 of 594 changes, top 173 of 970 (run G3's third pass; run F5: 655 of 888) | F2, G3 |
-| SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 7.56% of cells (run G3's third pass) | F2, G3 |
+| hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%, top 5.29% (layout check of run G3's fourth pass) | F2, G3 |
+| B0 pre-count | 3% of instances | lane 24 of 587, store 146 of 594 changes, top 171 of 972 (run G3's fourth pass; run F5: 655 of 888) | F2, G3 |
+| SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 7.37% of cells (run G3's fourth pass) | F2, G3 |
 | starting utilization | lane 52%, store 50% | lane 53.1%, store 51.8%; top 77.2% over its L (80,358 um2 of core, partitions counted as macros) | P1, P2, T4 |
 | plain channels at the top | at most 12 um | 11.98, 9.98 and 9.99 um (layout check); the dispatcher band (27 um) is the marked band for top logic | T4, F6 |
 | top's layout | a GDS and a whole sign-off run in both modes | SIGNOFF PASS of run G3's fourth pass (commit 3a8c2d7): DRC 0 violations on the windows drawn, LVS, IR, the routing rule item and every design check pass (the third pass signed off too, commit 7c3c151) | G3 |
 | skew at port registers | within 5% of the period (62.5 ps) of the mean of all port registers (flat timing, func mode) | top 41.2 ps (sign-off, run G3's fourth pass); flat timing of that top at FF: lanes 10.6 to 36.8 ps, store 9.1 ps, top 20.9 ps | F6, G3 |
 | routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
 | static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33%; top 0.99% (sign-off of run G3's fourth pass) | F2, G3 |
-| planned cells | lane 15,000, store 13,500, top 18,000 (corrected plan) | 14,877, 13,516, 18,108 at synthesis; 19,570, 19,847 and 32,337 placed, 130,464 in the cluster (layout check of run G3's third pass; run F5: 29,626 and 127,722) | F2, G3 |
+| planned cells | lane 15,000, store 13,500, top 18,000 (corrected plan) | 14,877, 13,516, 18,108 at synthesis; 19,570, 19,847 and 32,400 placed, 130,527 in the cluster (layout check of run G3's fourth pass; run F5: 29,626 and 127,722) | F2, G3 |
 | mutants caught | 85% of 30, 70% of 20 in control | lane 96.7% and 90%, store 93.3% and 75%; top 96.7% and 90% | F2, F5 |
 | coverage | 90% of lines and branches | lane 100% and 99.3%, store 100% and 95.3%, top 99.42% and 98.21%, no exclusions | F2, F5 |
 | scan chains | every flop but the synchronizers, balanced within 10% | every level's final netlist shifts through every chain, the top's ten chains (2,257 to 2,258 flops) through all five partitions; no chain ends on a synchronizer stage | F2, F5 |
