@@ -7,3 +7,13 @@ source $::env(FLOW_DIR)/scripts/mend_long.tcl
 proc level_transition_repair {misses} {
   mend_long_repair $misses
 }
+
+# The top judges its partitions through their views, whose clock pins are
+# lumped: the top's A0 repair keeps 7 ps of hold after routing for it
+# (flow/levels/rxe_cluster_repair.tcl, run G3), and so does its B0 ECO, on
+# top of the B0 constraints' 10 ps of hold uncertainty. A scratch trial on
+# run G3's top with the 3 ps floor of every level (run X5) judged hold at
+# +2.1 ps under the B0 constraints and repaired it only up to 3 ps, less
+# than the 3.1 ps by which flat timing read lane 3's outputs worse than the
+# views.
+set eco_hold_floor 7.0
