@@ -595,10 +595,14 @@ only added or resized. Its targets are:
 - at most 2% of each level's cells moved by legalization
 - hold buffers at most 10% of each level's cell area
 
-We have run B0 on the lane (SIGNOFF PASS in run G3: setup +89.4 ps, hold
-+3.3 ps at 10 ps of uncertainty, 0.18% of instances changed, 0.07% moved).
-The store's B0 stops on router violations in its first transition step and
-the top's has not run (README, open items). The B0 pre-count of each level
+We have run B0 on the lane (SIGNOFF PASS in run G3, again on commit
+60b69e5 with the same layout: setup +89.4 ps, hold +3.3 ps at 10 ps of
+uncertainty, 0.18% of instances changed, 0.07% moved). The store's B0 has
+not converged: its first transition step leaves router violations in one
+spot of the crossbar unless every net is routed again, and after that the
+misses over 75 ps do not fall. The top's B0 has run only as a scratch
+trial, which met router violations in its first transition step too
+(README, open items). The B0 pre-count of each level
 stands in the README under Targets and results.
 
 Known limits and open items
@@ -607,7 +611,8 @@ Known limits and open items
 - The cluster is not signed off as a whole. A0 passes sign-off at every
   level in run G3 (the top: setup +10.4 ps, hold +7.1 ps, 0 transition
   misses, DRC, LVS, IR and the routing rules) and flat timing (hold +4.4 ps
-  at FF). B0 is signed off on the lane only.
+  at FF). B0 is signed off on the lane only; the store's and the top's B0
+  ECOs are open (see `Revision B0`_).
 - The top's view of a partition models its clock pin as one lumped
   capacitance, so the top reads a partition's outputs a few picoseconds late
   for hold (3.1 ps on run G3's third pass). Flat timing is the check of

@@ -48,11 +48,47 @@ on twelve threads). This trial says nothing about the release run's top,
 whose abstracts are covered (run F6: 95 nets in 26 minutes on eight
 threads).
 
+Run X5: on run G3's fourth-pass top
+-----------------------------------
+
+Run X5 is the top's B0 ECO (``b0_start.tcl`` and ``repair.sh`` with the
+top's B0 rules, commit db2e853, six threads) on run G3's signed-off
+fourth-pass top, in a scratch build: the lane's B0 views of run G3 (written
+before the fast views' fix, commit d51f123), and the store's A0 views
+standing in for its B0 ones. Stopped by hand twice; it reached no
+finishing and no sign-off. Figures are the flow's own, and estimates::
+
+  round 1 FF  hold 2.1 ps at FF: 6 added ... 12 nets routed again (mode touched) in 1704 s, 0 router violations
+  round 1 SS  170 nets mended; attempt 1 (touched, 338 nets): 3,903, 148, 72, 17, 16, 16, 10 ...
+              9, 13, 39, 45, 47, 79, 75, 131, 38 violations (about 90 minutes)
+  attempt 2 (in the same session, 18 nets named by the markers taken up): stopped
+
+Its hold step stopped at the 3 ps floor of every level, where the top's A0
+repair keeps 7 ps for the views' lumped clock pins; the top's B0 rules now
+keep 7 ps as well (commit 2a97056).
+
+The 38 violations of attempt 1 lie in ten spots on M2 and M4, 27 of them
+end-of-line keep-outs. The step was then run once more from its input in a
+new session (run X5b), with the 1,595 nets on the 771 cells within 3 um of
+those markers routed from the start together with the touched nets (1,887
+nets in all, ``ECO_EXTRA_NETS``)::
+
+  attempt 1 (touched, 1,887 nets): 7,258, 272, 136, 10, 8, 8, 4, 4, 4, 4, 4, 4, 4, 4, 3, 3, 3, 3, 1, 1, 5, ... 8, 2, 2, 1 ... 1 violation
+  eco: attempt 1 (touched): 2 nets without global route guides: hit_data[98] hit_data[99]
+  attempt 2 (in the same session, 2 nets named by the marker taken up): stopped
+
+It ended on one M3 short between two nets, a better end than the touched
+attempt's 38; the two lane port nets were left without guides by the
+incremental global route (not traced). Each detailed routing of the top
+took 60 to 90 minutes on six threads, so the top's B0 repair stage will
+need most of a session on twelve.
+
 Not checked
 -----------
 
-- The top's B0 ECO on a database built by the current flow: it runs in the
-  release run (:doc:`g2_release_run`).
+- The top's B0 ECO to its end on a database built by the current flow:
+  run X5 above was stopped in its first transition step; the release run
+  has not reached it (:doc:`g3_release_run`).
 - That every untouched net keeps its wires in the top's touched mode; run
   A1c showed it for one step, run F6's repair found 63 untouched nets
   rerouted by the router's later iterations.

@@ -277,7 +277,7 @@ include repeaters on ``scan_out[2]`` (two, in the west channel) and
 ``cfg_bresp[1]`` (one), and no reset net.
 
 The store's B0 router failure, traced (runs Y1, Y2, Z; commits 5b63a21 and 0c0d15f)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The failed step's database (``5_3_step_2.odb``, the ECO placed and routed
 with the 30 violations) against its input (A0's final database):
@@ -446,7 +446,7 @@ traced (the views are written one corner a session); the top's hold repair
 works on the views and does not see the miss. Open.
 
 Resumption on a third session: the fast views and the top's fourth pass (commits d51f123 to 3a8c2d7)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 **Cause of the flat-timing miss.** In the lane's own FF session (its final
 database, SPEF and the views' SDC), ``hit_data[44]`` has one path from the
@@ -564,3 +564,141 @@ The layout check reads hold buffers at 5.29% of the top's cell area, SLVT at
 faults of the layout and flat-timing checks (``layout-faults``,
 ``flat-timing-faults``) were still running at landing and are not counted
 here.
+
+Resumption on a fourth session: the B0 ECOs again (commits db2e853 to 60b69e5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run G3's clone was brought to each commit below and resumed by ``make``
+(``env -i``, four threads for the partitions as before).
+
+**The own checks that the third session left running** finished on the
+fourth-pass top, each alone in the clone::
+
+  PASS layout-faults 426 s        PASS flat-timing-faults 1045 s
+
+With the four checks of the third session, every own A0 check of the
+fourth-pass top passes, its planted faults caught.
+
+**The lane's B0 again.** Commit 3a8c2d7 changed ``eco.tcl`` and d51f123
+the views, so ``make b0-finish-rxe_lane`` ran the lane's B0 ECO again::
+
+  round 1 FF  hold 1.3 ps at FF: 6 added ... 12 nets routed again (mode touched) in 641 s, 0 router violations
+  round 1 SS  77 transition misses (mended 24 nets): 8 added, 16 resized ... 48 nets in 680 s, 0 router violations
+  round 2 SS  22 transition misses (mended 5 nets): 5 added ... 10 nets, 0 router violations
+  round 3 SS  4 transition misses: the repair changed nothing
+
+The lane's B0 LEF and its SS and TT views came out byte for byte as
+before (the views are replaced only when their content changes); the FF
+view moved 386 clocked-output arcs to their earliest arrival (by up to
+8.4 ps). ``make signoff-rxe_lane_b0 RECORD=1``: **SIGNOFF PASS rxe_lane_b0,
+29 passed** (setup +89.4 ps, hold +3.3 ps with the B0 uncertainty, 0.066%
+of cells moved, power 20.16 mW, an estimate); ``make b0-check-rxe_lane``:
+PASS (no data pin over 75 ps at SS, TT or FF in either mode).
+
+**The store's B0, a new session for the new global route** (commit
+db2e853). A step whose touched routing leaves violations stops
+(``ECO-BLOCKED``) and ``repair.sh`` runs it again from its input; in that
+session every signal wire and guide is dropped and every net routed
+globally again before any detailed routing::
+
+  round 1 FF  hold 4.1 ps at FF: no repair needed
+  round 1 SS  attempt 1 (touched, 294 nets): 1,932 ... 30 violations -> ECO-BLOCKED
+              new session, new global route: 6,094, 1,137, 978, 67, 5, 5, 0 violations
+              514 transition misses (149 nets mended: 106 resized, 43 buffers): 20,579 nets routed again in 2,029 s, 0 router violations
+  round 2 FF  hold 1.1 ps at FF: 6 added, 12 nets (touched) in 710 s, 0 router violations
+  round 2 SS  115 nets mended, attempt 1 (touched, 229 nets): 2,425 ... 18 violations when stopped
+
+Round 1's step routed clean, first of its session, as runs Y1 and Y2 did.
+But round 2's input had 491 data pins over 75 ps at SS against round 1's
+514, so the run was stopped. The data pins' slews at SS in round 1's input
+and round 2's (the same repair constraints, limit set to 60 ps to list
+them; ``openroad`` on the two step databases):
+
+.. list-table::
+   :header-rows: 1
+
+   * - round 2's pins over 75 ps, by their slew in round 1's input
+     - pins
+   * - over 75 ps already (mended, still over)
+     - 17
+   * - 72 to 75 ps
+     - 115
+   * - 70 to 72 ps
+     - 71
+   * - 65 to 70 ps
+     - 99
+   * - 60 to 65 ps
+     - 72
+   * - under 60 ps, or a new pin
+     - 117
+
+Over the 5,300 pins under 75 ps in both, the slew changed by +0.6 ps in the
+median, +8.9 ps at the 95th percentile and +22.3 ps at the 99th (largest
++63.1 ps; some pins went from 60 to 115 ps). Routing every net again from
+a new global route moves too many slews for the 75 ps aim to converge; the
+route stage's own global route had layer and SRAM pin-channel adjustments
+that this new global route does not set (as run Y2), which may add to it
+(not measured).
+
+**The store's B0, the nets around the violations first** (commit
+60b69e5): a step whose touched routing leaves violations runs again in a
+new session with the nets within 3 um of the router's markers routed from
+the start (``ECO_EXTRA_NETS``, as for DRT-1231), and only if that leaves
+violations too, with every net from a new global route::
+
+  round 1 SS  attempt 1 (touched, 294 nets): ... 30 violations -> 30 markers, 834 cells within 3 um, 1,097 nets
+              new session, 1,376 nets: 3,336, 176, 84, 11, 11, 3 ... 46, 40, 29, 35 violations -> ECO-BLOCKED
+              new session, new global route of every net: 6,094, 1,137, 978 ... 0 violations, 20,579 nets in 1,839 s
+  round 2 FF  hold 1.1 ps at FF: 6 added, 12 nets (touched) in 814 s, 0 router violations
+  round 2 SS  transition step: running at landing
+
+In the window's session the router went down to 3 violations in its sixth
+iteration and back up to 35 at its end, so the window does not route this
+spot clean either; the step's third session, from a new global route of
+every net, did, as in the second try. (The step's summary line counts the window's 1,097 nets under
+"for DRT-1231", the name of the list that carries them.) Round 2 starts
+from a database whose every net was routed again, as the second try's did,
+so it is expected to meet the same slews (above); the run was still in
+round 2 at landing, and a stage that does not end is not kept.
+
+Of the 30 markers of the first try's touched attempt, 28 lie in one spot
+of the crossbar's port 3 queue (x 79 to 85 um, y 96 to 102 um, above the
+SRAM columns and outside their pin channels). The ECO changes almost no
+cell there: between the B0 start's database and the first try's failed
+step database, the only cell that differs in x 78 to 87 um, y 94 to 104 um
+is one new BUFx12f at its western edge (``mend__08565_13201``). The
+markers name touched nets and untouched neighbours, two of them a gated
+clock leaf net (``clknet_3_0__leaf_..._u_queue.g_entry[2].entry_clock``);
+which touched nets the incremental global route sends through the spot
+was not traced.
+
+**Run X7** (scratch, four threads): round 1's transition step from the
+same input, with the route stage's final layer adjustments (M2 0.34, M3
+0.40, M4 0.12, M5 0.12, M6 0.17) and the SRAM pin channels' region
+adjustments set before the incremental global route, which the repair
+sessions do not set::
+
+  attempt 1 (touched, 294 nets): 1,993, 86, 54, 10, 10, 6, 6, 6, 6, 6, 6, 6, 16 ... 120, 105 ... 34, 34, 34, 30 violations
+
+From its fourth iteration on, the counts are those of the step without the
+adjustments, and it ends on the same 30.
+
+**Run X8** (scratch, four threads): the same step with the spot (x 78 to
+86 um, y 95 to 103 um) given 80% less global-route capacity on M2 to M5
+before the incremental global route. Its first 21 iterations had exactly
+the counts of the step without it (1,932, 90, 61, 10, 10, 6 ... 14, 68,
+68), and it was stopped: the region adjustment set in the step's session
+does not change the incremental global route of the touched nets, or does
+not move them out of the spot (not told apart).
+
+The store's B0 ECO stays open. What runs G3, H1, X7 and X8 show: touched
+routing leaves violations in one spot in the first transition step, with or
+without the route stage's adjustments; a window of nets around them does
+not clear it; and a new global route of every net clears it but moves too
+many slews for the 75 ps aim. Not tried yet: which of the 294 touched nets
+cross the spot, and routing those with guides made by hand around it or
+with a non-default rule; a tighter aim (such as 65 ps) in the round after a
+new global route of every net, so that the routing's spread of slews
+(+8.9 ps at the 95th percentile) stays under 75 ps; or a B0 start that
+first routes every net of the A0 store again in the B0 session, so that
+the later rounds route only their touched nets on that routing.

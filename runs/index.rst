@@ -381,7 +381,7 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`g2_release_run`
    * - G3
      - all levels
-     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations. Resumed in a later session: the reset pins moved beside the clock (commit defa5f0), the top's third pass to GDS in 6,317 s with no transition miss, SIGNOFF PASS for the top (29 passed) and for the lane's B0; flat timing of the top fails hold by 6.5 ps at FF; the store's B0 routed clean with new global routes but did not converge (514, 326, 351 misses) and was stopped. Resumed again: the fast views' clocked outputs moved to their earliest arrival (the cause of the flat-timing miss), the top's fourth pass to GDS in 7,161 s from the floorplan, SIGNOFF PASS for the top (setup +10.4 ps, hold +7.1 ps), flat timing passes (hold +4.4 ps at FF)
+     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations. Resumed in a later session: the reset pins moved beside the clock (commit defa5f0), the top's third pass to GDS in 6,317 s with no transition miss, SIGNOFF PASS for the top (29 passed) and for the lane's B0; flat timing of the top fails hold by 6.5 ps at FF; the store's B0 routed clean with new global routes but did not converge (514, 326, 351 misses) and was stopped. Resumed again: the fast views' clocked outputs moved to their earliest arrival (the cause of the flat-timing miss), the top's fourth pass to GDS in 7,161 s from the floorplan, SIGNOFF PASS for the top (setup +10.4 ps, hold +7.1 ps), flat timing passes (hold +4.4 ps at FF). Resumed a fourth time: the planted faults of the layout and flat-timing checks caught; the lane's B0 again (same layout, new fast view), SIGNOFF PASS ``rxe_lane_b0`` and its B0 check; the store's B0 with a step run again in a new session: round 1's transition step routed clean from a new global route of every net, but round 2's input had 491 pins over 75 ps against 514; a window of 1,097 nets around the violations left 35; running in round 2 at landing
      - top +10.4 (sign-off, SS)
      - 0
      - top +7.1 (sign-off, FF)
@@ -425,6 +425,26 @@ placement. The records below the table give the cause and fix of each.
      - +22.1 (flow, SS)
      - 0
      - +9.1 (flow, FF)
+     - not run
+     - 30 (router, B0)
+     - not read
+     - :doc:`g3_release_run`
+   * - X5, X5b
+     - rxe_cluster
+     - scratch, six threads: the top's B0 ECO on run G3's fourth-pass top (the store's A0 views standing in): hold step 6 buffers, 0 violations; the transition step (170 nets mended) left 38 router violations with touched routing; run again in a new session with 1,595 nets within 3 um of them, 1 violation and two lane port nets without guides; both stopped
+     - not timed
+     - not timed
+     - +2.1 (flow, FF, B0)
+     - not run
+     - 38, then 1 (router, B0)
+     - not read
+     - :doc:`b0c_top_eco_trials`
+   * - X7, X8
+     - rxe_context_store
+     - scratch, four threads: the store's first B0 transition step with the route stage's layer and SRAM pin-channel adjustments set before the incremental global route: from the fourth iteration on the same counts as without them, the same 30 violations. X8: the markers' spot given 80% less global-route capacity: its first 21 iterations the same counts as without it; stopped
+     - +22.1 (flow, SS)
+     - 0
+     - not run
      - not run
      - 30 (router, B0)
      - not read
