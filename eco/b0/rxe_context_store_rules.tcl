@@ -1,9 +1,8 @@
 # The store's B0 rules: those of every level (repair_rules.tcl), the touched
 # nets routed alone, and, where that leaves router violations, the step run
-# again from its input in a new session, first with the nets around the
-# violations, then with every net routed from a new global route
-# (level_eco_fallback, called by eco_route in flow/scripts/eco.tcl, and
-# eco_route below).
+# again from its input in a new session, every net routed from a new global
+# route made as the route stage makes its own (level_eco_fallback, called by
+# eco_route in flow/scripts/eco.tcl, and eco_route below).
 #
 # Run G3's B0 store first routed only the touched nets in detail, then every
 # net from the guides that it had: the untouched nets' guides as read from
@@ -37,18 +36,24 @@
 # under 60 ps (run G3, fourth session). Routing every net again moves too
 # many slews for the 75 ps aim to converge.
 #
+# The window (commit 60b69e5: every signal net named by a marker, and the
+# nets on the cells within 3 um of the markers, 1,376 nets, routed from the
+# start in a new session) went down to 3 violations and ended on 35, so it
+# is no longer tried. The new global route of commit db2e853 had none of the
+# route stage's adjustments: the six nets on round 2's worst pins had 1.4
+# to 8 times the guides that A0 had given them (net7010: 137 against 37,
+# its four loads 69 ps before and 130 ps after), so their wires took long
+# detours.
+#
 # So a step whose touched routing leaves violations stops (ECO-BLOCKED), and
-# repair.sh runs it again from its input, in two ways, each the first
-# detailed routing of its session:
-# 1. the touched nets with the nets around the violations: every signal net
-#    named by a marker, and every signal net but the clock nets on a cell
-#    within b0_window_margin of a marker, lose their wires from the start
-#    (ECO_EXTRA_NETS, as for DRT-1231); every other net keeps its wires;
-# 2. where that still leaves violations, every signal wire and guide is
-#    dropped and every net is routed globally again before the detailed
-#    router routes every net from those guides.
-# A step that still leaves violations fails. The marker lines below, in
-# ECO_BLOCKED_FILE, tell the next session which way to take.
+# repair.sh runs it again from its input, as the first detailed routing of
+# a new session: every signal wire and guide is dropped and every net is
+# routed globally as the route stage routes it (route.tcl: the layer
+# adjustments from A0's placement estimate, given back 0.10 at a time on a
+# layer that overflows, and the SRAM pin channels' region adjustments),
+# then the detailed router routes every net from those guides. A step that
+# still leaves violations fails. The marker line below, in
+# ECO_BLOCKED_FILE, tells the next session to take that way.
 #
 # Dropping the wires takes the SPEF's parasitics with them (EST-0027, wire
 # load models), but nothing times the layout between the step's repair and
@@ -58,70 +63,13 @@ source [file join [file dirname [info script]] repair_rules.tcl]
 
 set level_eco_route touched
 set level_eco_neighbour_rounds 0
-set b0_window_marker "# the nets around the router's violations, in a new session"
 set b0_new_route_marker "# every net: a new global route in a new session"
-set b0_window_margin 3.0
-
-proc b0_extra_lines {} {
-  if {![info exists ::env(ECO_EXTRA_NETS)] || ![file exists $::env(ECO_EXTRA_NETS)]} {
-    return {}
-  }
-  return [split [read_text $::env(ECO_EXTRA_NETS)] "\n"]
-}
 
 proc b0_new_route_asked {} {
-  return [expr {[lsearch -exact [b0_extra_lines] $::b0_new_route_marker] >= 0}]
-}
-
-# Signal nets named by the router's markers, and the signal nets but clock
-# nets of every cell within margin microns of a marker.
-proc b0_window_nets {drc_file margin} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set names [dict create]
-  set windows {}
-  set markers 0
-  foreach {all srcs x0 y0 x1 y1} [regexp -all -inline {srcs:([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} [read_text $drc_file]] {
-    incr markers
-    foreach {word name} [regexp -all -inline {net:(\S+)} $srcs] {
-      set net [$block findNet [string map {\\ {}} $name]]
-      if {$net eq "NULL"} {
-        set net [$block findNet $name]
-      }
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set names [$net getName] 1
-      }
-    }
-    lappend windows [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
-      [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+  if {![info exists ::env(ECO_EXTRA_NETS)] || ![file exists $::env(ECO_EXTRA_NETS)]} {
+    return 0
   }
-  if {$markers == 0} {
-    error "b0 rules: no router marker read from $drc_file"
-  }
-  set cells 0
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set inside 0
-    foreach window $windows {
-      lassign $window wx0 wy0 wx1 wy1
-      if {[$box xMin] <= $wx1 && [$box xMax] >= $wx0 && [$box yMin] <= $wy1 && [$box yMax] >= $wy0} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      continue
-    }
-    incr cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-        dict set names [$net getName] 1
-      }
-    }
-  }
-  puts "b0 rules: $markers markers, $cells cells within $margin um of them, [dict size $names] nets"
-  return [lsort [dict keys $names]]
+  return [expr {[lsearch -exact [split [read_text $::env(ECO_EXTRA_NETS)] "\n"] $::b0_new_route_marker] >= 0}]
 }
 
 proc level_eco_fallback {} {
@@ -129,20 +77,72 @@ proc level_eco_fallback {} {
     error "b0 rules: no ECO_BLOCKED_FILE, so the step cannot be run again"
   }
   set channel [open $::env(ECO_BLOCKED_FILE) a]
-  if {[lsearch -exact [b0_extra_lines] $::b0_window_marker] >= 0} {
-    puts $channel $::b0_new_route_marker
-    close $channel
-    error "ECO-BLOCKED: the routing of the nets around the violations left violations too; the step runs again from its input, every net routed from a new global route"
-  }
-  set names [b0_window_nets $::b0_drc_file $::b0_window_margin]
-  puts $channel [join $names "\n"]
-  puts $channel $::b0_window_marker
+  puts $channel $::b0_new_route_marker
   close $channel
-  error "ECO-BLOCKED: the touched nets' routing left violations; the step runs again from its input with [llength $names] nets around them routed from the start"
+  error "ECO-BLOCKED: the touched nets' routing left violations; the step runs again from its input, every net routed from a new global route"
 }
 
-# Every signal wire and guide dropped, every net routed globally again.
-proc b0_new_global_route {} {
+# The route stage's layer adjustments, from the layer use in A0's placement
+# estimate (reports/place_timing.txt of the level's A0 build, the file that
+# route.tcl reads), and its SRAM pin channels.
+proc b0_route_stage_adjustments {} {
+  global level_route_layers level_adjustment_range level_adjustment_gain
+  set estimate_file [file join [file dirname [file dirname $::env(BUILD_DIR)]] $::env(LEVEL) reports place_timing.txt]
+  if {![file exists $estimate_file]} {
+    error "b0 rules: A0's placement estimate $estimate_file is missing"
+  }
+  lassign $level_route_layers bottom_layer top_layer
+  lassign $level_adjustment_range least most
+  set adjustments [dict create]
+  foreach {line layer usage} [regexp -all -inline -line {^(M[0-9]+)\s+[0-9]+\s+[0-9]+\s+([0-9.]+)%} [read_text $estimate_file]] {
+    set number [string range $layer 1 end]
+    if {$number < [string range $bottom_layer 1 end] || $number > [string range $top_layer 1 end]} {
+      continue
+    }
+    dict set adjustments $layer [expr {min($most, max($least, $level_adjustment_gain * $usage / 100.0))}]
+  }
+  if {[dict size $adjustments] == 0} {
+    error "b0 rules: no layer use in $estimate_file"
+  }
+  set channels 0
+  set sram_master [[lindex [insts_of_master $::sram_name] 0] getMaster]
+  set channel_width [hold_channel_width $sram_master $::level_hold_buffers_per_pin $::level_channel_density]
+  foreach sram [insts_of_master $::sram_name] {
+    set box [$sram getBBox]
+    set bottom [expr {[dbu_to_um [$box yMin]] - $::level_macro_halo}]
+    set top [expr {[dbu_to_um [$box yMax]] + $::level_macro_halo}]
+    if {[$sram getOrient] in {MY R180}} {
+      set near [expr {[dbu_to_um [$box xMax]] + $::level_macro_halo}]
+      set region [list $near $bottom [expr {$near + $channel_width}] $top]
+    } else {
+      set near [expr {[dbu_to_um [$box xMin]] - $::level_macro_halo}]
+      set region [list [expr {$near - $channel_width}] $bottom $near $top]
+    }
+    foreach layer {M2 M3 M4 M5} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment $::level_channel_adjustment
+    }
+    incr channels
+  }
+  if {$channels == 0} {
+    error "b0 rules: no SRAM found for the pin channels"
+  }
+  puts "b0 rules: $channels SRAM pin channels adjusted by $::level_channel_adjustment"
+  return $adjustments
+}
+
+# Overflow by layer from the global router's table, as route.tcl reads it.
+proc b0_route_overflow {text} {
+  set overflow [dict create]
+  foreach {line layer total} [regexp -all -inline -line {^(M[0-9]+|Total)\s+[0-9]+\s+[0-9]+\s+[0-9.]+%\s+[0-9]+\s*/\s*[0-9]+\s*/\s*([0-9]+)} $text] {
+    dict set overflow $layer $total
+  }
+  if {![dict exists $overflow Total]} {
+    error "b0 rules: no overflow table in the global router's output"
+  }
+  return $overflow
+}
+
+proc b0_drop_routes {} {
   set dropped 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
@@ -156,7 +156,38 @@ proc b0_new_global_route {} {
       incr dropped
     }
   }
-  global_route -critical_nets_percentage 0 -allow_congestion -congestion_iterations 20 -verbose
+  return $dropped
+}
+
+# Every signal wire and guide dropped, every net routed globally again as
+# the route stage routes it: four retries, 0.10 given back each time on a
+# layer that overflows.
+proc b0_new_global_route {} {
+  set adjustments [b0_route_stage_adjustments]
+  set dropped [b0_drop_routes]
+  for {set attempt 1} {1} {incr attempt} {
+    set shown {}
+    dict for {layer adjustment} $adjustments {
+      set_global_routing_layer_adjustment $layer [format %.2f $adjustment]
+      lappend shown [format "%s %.2f" $layer $adjustment]
+    }
+    puts "b0 rules: layer adjustments, attempt $attempt: [join $shown {, }]"
+    utl::teeStringBegin
+    global_route -allow_congestion -congestion_iterations 20 -verbose
+    set overflow [b0_route_overflow [utl::teeStringEnd]]
+    if {[dict get $overflow Total] == 0} {
+      break
+    }
+    if {$attempt > 4} {
+      error "b0 rules: the new global route overflows by [dict get $overflow Total] after $attempt attempts"
+    }
+    dict for {layer adjustment} $adjustments {
+      if {[dict exists $overflow $layer] && [dict get $overflow $layer] > 0} {
+        dict set adjustments $layer [expr {max(0.0, $adjustment - 0.10)}]
+      }
+    }
+    b0_drop_routes
+  }
   set unguided 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]] == 0 &&
@@ -167,15 +198,14 @@ proc b0_new_global_route {} {
   if {$unguided > 0} {
     error "b0 rules: the new global route left $unguided nets without guides"
   }
-  puts "b0 rules: $dropped guides and every signal wire dropped, every net routed globally again"
+  puts "b0 rules: $dropped guides and every signal wire dropped, every net routed globally again in $attempt attempts"
 }
 
-# The second way gives the touched routing over to the new global route and
+# The new session gives the touched routing over to the new global route and
 # a detailed routing of every net (eco.tcl's mode all, which keeps each
 # net's new guides and handles DRT-1231 as before).
 rename eco_route eco_route_touched
 proc eco_route {touched drc_file iterations} {
-  set ::b0_drc_file $drc_file
   if {![b0_new_route_asked]} {
     return [eco_route_touched $touched $drc_file $iterations]
   }
@@ -187,5 +217,5 @@ proc eco_route {touched drc_file iterations} {
   set ::level_eco_route all
   lassign [eco_route_touched [dict create] $drc_file $iterations] routed violations extra how
   set ::level_eco_route touched
-  return [list $routed $violations $extra "a new session: every net routed from a new global route; $how"]
+  return [list $routed $violations $extra "a new session: every net routed from a new global route as the route stage routes it; $how"]
 }
