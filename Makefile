@@ -213,13 +213,15 @@ b0_repair_env = LEVEL=$(1) BUILD_DIR=$(B0)/$(1) SDC_FILE=$(B0_SDC)/repair/$(1).s
 # Up to five rounds: on the store each round's mends left new misses upstream
 # (run B0b: 499, 71, 38 and then 17 data pins over 75 ps).
 B0_REPAIR := REPAIR_MARGINS=0 REPAIR_ROUNDS=5 REPAIR_RULES=eco/b0/repair_rules.tcl
-# The top's B0 rules add the top's mend (eco/b0/rxe_cluster_rules.tcl), the
-# store's route every net again from a new global route made as the route
-# stage's, from A0's placement estimate (eco/b0/rxe_context_store_rules.tcl).
+# The top's B0 rules add the top's mend (eco/b0/rxe_cluster_rules.tcl); the
+# top's and the store's route a step whose touched routing fails again from
+# a new global route made as the route stage's, from A0's placement
+# estimate (eco/b0/new_route.tcl).
 b0_repair = $(if $(filter rxe_cluster,$(1)),REPAIR_MARGINS=0 REPAIR_ROUNDS=5 REPAIR_RULES=eco/b0/rxe_cluster_rules.tcl,$(if \
   $(filter rxe_context_store,$(1)),REPAIR_MARGINS=0 REPAIR_ROUNDS=5 REPAIR_RULES=eco/b0/rxe_context_store_rules.tcl,$(B0_REPAIR)))
 b0_top_rules = $(if $(filter rxe_cluster,$(1)),eco/b0/rxe_cluster_rules.tcl $(SCRIPTS)/mend_long.tcl) \
-  $(if $(filter rxe_context_store,$(1)),eco/b0/rxe_context_store_rules.tcl $(BUILD)/$(1)/reports/place_timing.txt)
+  $(if $(filter rxe_context_store,$(1)),eco/b0/rxe_context_store_rules.tcl) \
+  $(if $(filter rxe_cluster rxe_context_store,$(1)),eco/b0/new_route.tcl $(BUILD)/$(1)/reports/place_timing.txt)
 
 # The B0 constraints are made again on every run and replaced only where their content changes.
 $(B0_SDC)/.made: FORCE
