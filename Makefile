@@ -214,9 +214,10 @@ b0_repair_env = LEVEL=$(1) BUILD_DIR=$(B0)/$(1) SDC_FILE=$(B0_SDC)/repair/$(1).s
 # (run B0b: 499, 71, 38 and then 17 data pins over 75 ps).
 B0_REPAIR := REPAIR_MARGINS=0 REPAIR_ROUNDS=5 REPAIR_RULES=eco/b0/repair_rules.tcl
 # The top's B0 rules add the top's mend (eco/b0/rxe_cluster_rules.tcl); the
-# top's and the store's route a step whose touched routing fails again from
-# a new global route made as the route stage's, from A0's placement
-# estimate (eco/b0/new_route.tcl).
+# top's and the store's route the touched nets among guided neighbours, and
+# a step whose touched routing fails again in new sessions from new global
+# routes, made as the route stage's from A0's placement estimate
+# (eco/b0/new_route.tcl).
 b0_repair = $(if $(filter rxe_cluster,$(1)),REPAIR_MARGINS=0 REPAIR_ROUNDS=5 REPAIR_RULES=eco/b0/rxe_cluster_rules.tcl,$(if \
   $(filter rxe_context_store,$(1)),REPAIR_MARGINS=0 REPAIR_ROUNDS=5 REPAIR_RULES=eco/b0/rxe_context_store_rules.tcl,$(B0_REPAIR)))
 b0_top_rules = $(if $(filter rxe_cluster,$(1)),eco/b0/rxe_cluster_rules.tcl $(SCRIPTS)/mend_long.tcl) \

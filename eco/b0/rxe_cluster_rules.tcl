@@ -1,15 +1,17 @@
 # The top's B0 rules: those of every level (repair_rules.tcl), with the
 # top's mend of run G3, which keeps drivers stronger than the mend's own and
 # puts repeaters on long single-load wires (flow/scripts/mend_long.tcl), and
-# the new global route of a step whose touched routing fails (new_route.tcl).
+# the routing of eco/b0/new_route.tcl.
 source [file join [file dirname [info script]] repair_rules.tcl]
 source $::env(FLOW_DIR)/scripts/mend_long.tcl
 
-# A step whose touched routing leaves violations runs again in a new
-# session, every net routed from a new global route made as the route
-# stage's (new_route.tcl), without neighbour rounds first. A scratch trial
-# on run G3's top (run X5) left 38 violations after the touched routing of
-# its first transition step, and 1 after a window of 1,595 nets around them.
+# The touched nets are routed among guided neighbours, and a step whose
+# touched routing leaves violations runs again in new sessions, first with
+# a window of nets around them routed globally anew, then every net
+# (new_route.tcl), without neighbour rounds first. A scratch trial on run
+# G3's top (run X5), its neighbours without guides, left 38 violations after
+# the touched routing of its first transition step, and 1 after a window of
+# 1,595 nets around them that kept their old guides.
 source [file join [file dirname [info script]] new_route.tcl]
 set level_eco_route touched
 set level_eco_neighbour_rounds 0

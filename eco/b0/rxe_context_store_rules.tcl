@@ -1,8 +1,7 @@
-# The store's B0 rules: those of every level (repair_rules.tcl), the touched
-# nets routed alone, and, where that leaves router violations, the step run
-# again from its input in a new session, every net routed from a new global
-# route made as the route stage makes its own (level_eco_fallback, called by
-# eco_route in flow/scripts/eco.tcl, and eco_route below).
+# The store's B0 rules: those of every level (repair_rules.tcl), with the
+# touched nets routed among guided neighbours and, where that leaves router
+# violations, the step run again from its input in new sessions
+# (eco/b0/new_route.tcl).
 #
 # Run G3's B0 store first routed only the touched nets in detail, then every
 # net from the guides that it had: the untouched nets' guides as read from
@@ -45,10 +44,16 @@
 # its four loads 69 ps before and 130 ps after), so their wires took long
 # detours.
 #
-# So a step whose touched routing leaves violations stops (ECO-BLOCKED), and
-# repair.sh runs it again from its input, as the first detailed routing of
-# a new session, with every net routed from a global route made as the
-# route stage makes its own (new_route.tcl).
+# Run X11 then showed that the touched routing fails on that new routing
+# too (round 2's hold step, 10 nets: 2 violations from the second iteration
+# on, 30 at the eighteenth), and run X14 that it routes clean once the
+# untouched nets keep their guides (12, 2, 7, 0 violations).
+#
+# So the touched nets are routed among guided neighbours, and a step whose
+# touched routing still leaves violations stops (ECO-BLOCKED) and runs again
+# from its input in a new session, first with a window of nets around the
+# violations routed globally anew, then with every net routed from a new
+# global route made as the route stage makes its own (new_route.tcl).
 source [file join [file dirname [info script]] repair_rules.tcl]
 source [file join [file dirname [info script]] new_route.tcl]
 
