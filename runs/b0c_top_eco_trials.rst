@@ -83,12 +83,43 @@ incremental global route (not traced). Each detailed routing of the top
 took 60 to 90 minutes on six threads, so the top's B0 repair stage will
 need most of a session on twelve.
 
+Runs X10 and X18: the top's routing of commit ab30ce6
+------------------------------------------------------
+
+Both ran run X5's first transition step again from its input (the hold
+step's database, the store's A0 views standing in), six threads.
+
+Run X10 took the step straight to a new global route of every net, made
+as the route stage makes its own (``eco/b0/new_route.tcl``: the top's
+layer adjustments of 0, its band adjustments, 12 congestion iterations).
+Where the route stage's first attempt had no overflow, this one had 515,
+every gcell of it inside lanes 2 and 3 below their north edges (222 gcells
+of no capacity and 24 of capacity 1 or 4 beside them), so the rule of the
+route stage (overflow only in gcells of no capacity) stopped it after five
+attempts. The rule of ``new_route.tcl`` now lets overflow stand inside the
+partitions' outlines, where the top's only routes reach the partitions'
+pins (its check counted 0 outside on that report, and 1 with one gcell
+planted outside the outlines, and stops on an entry it cannot read). Run
+again, the step got through the global route in one attempt and its first
+detailed iteration had 9,355 violations; it was stopped when the store's
+runs showed that a new global route of every net moves too many slews.
+
+Run X18 routed the step's touched nets among neighbours that keep their
+guides (commit ab30ce6)::
+
+  round 1 SS  287 transition misses (mended 170 nets: 146 drivers resized, 24 buffers inserted, 0 left): 24 added, 146 resized,
+              0 moved, 0 clock-tree cells resized or moved; 338 nets routed again (mode touched) in 2,939 s, 0 router violations
+              (2,541, 125, 76, 1, 1, 0 violations)
+
+Run X5's touched attempt, the neighbours without guides, had left 38
+violations on the same step.
+
 Not checked
 -----------
 
 - The top's B0 ECO to its end on a database built by the current flow:
-  run X5 above was stopped in its first transition step; the release run
-  has not reached it (:doc:`g3_release_run`).
+  runs X5 and X18 above ran its first steps only; the release run has not
+  reached it (:doc:`g3_release_run`).
 - That every untouched net keeps its wires in the top's touched mode; run
   A1c showed it for one step, run F6's repair found 63 untouched nets
   rerouted by the router's later iterations.

@@ -702,3 +702,124 @@ new global route of every net, so that the routing's spread of slews
 (+8.9 ps at the 95th percentile) stays under 75 ps; or a B0 start that
 first routes every net of the A0 store again in the B0 session, so that
 the later rounds route only their touched nets on that routing.
+
+Resumption on a fifth session: the touched nets among guided neighbours (commits e20e92a to ab30ce6)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scratch runs below (X9 to X18) took the store's B0 steps apart. Each
+ran ``repair.tcl`` as ``repair.sh`` runs it (``env -i``, four threads for
+the store, six for the top), on copies of run G3's databases; the store's
+round 1 transition step is the one of the fourth session (514 data pins
+over 75 ps at SS, 149 nets mended, 294 nets touched).
+
+**A new global route made as the route stage makes it** (commit e20e92a,
+run X9). The fourth session's new global route set none of the route
+stage's adjustments; the nets on round 2's worst pins had 1.4 to 8 times
+the guides that A0 had given them (``net7010``: 137 against 37, its four
+loads 69 ps before and 130 ps after). Run X9 ran round 1's transition step
+straight from a new global route with the route stage's layer adjustments
+(from A0's placement estimate, given back on overflow: the same three
+attempts as the route stage's own, ending at M2 0.34, M3 0.40, M4 0.12, M5
+0.12, M6 0.17) and its SRAM pin channels::
+
+  new global route, 3 attempts; detailed routing 6,124, 1,047, 902, 39, 0 violations; 20,579 nets in 2,714 s
+
+Round 2's input (X9's output) had 486 data pins over 75 ps at SS, worst
+148.9 ps, against 514 before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round 2's pins over 75 ps, by their slew in round 1's input
+     - run X9 (adjusted)
+     - fourth session (not adjusted)
+   * - over 75 ps already
+     - 3
+     - 17
+   * - 72 to 75 ps
+     - 129
+     - 115
+   * - 70 to 72 ps
+     - 55
+     - 71
+   * - 65 to 70 ps
+     - 120
+     - 99
+   * - 60 to 65 ps
+     - 64
+     - 72
+   * - under 60 ps, or a new pin
+     - 115
+     - 117
+
+Over the pins under 75 ps in both inputs the spread narrowed (median +0.3
+ps, +5.8 ps at the 95th percentile, +9.7 ps at the 99th, against +0.6,
++8.9 and +22.3 ps), but the detours moved to other nets of the crossbar:
+``crossbar_data[161]`` went from 14 guides to 107 (its load
+``place6526/A`` from 69.9 to 148.5 ps), ``net7401`` from 31 to 124
+(``_16458_/A2`` from 68.0 to 129.1 ps), while ``net7010`` now had 41. A
+new global route of every net sends some of the crowded crossbar's nets on
+detours, whichever its adjustments, so it cannot be the way the 75 ps aim
+converges.
+
+**Touched routing on that routing** (run X11): round 2's hold step on
+X9's database (5 hold buffers, 10 touched nets, the untouched nets'
+guides taken away as ``eco.tcl`` does)::
+
+  9, 2, 7, 2, 2, 2, 2, 2, 2, 2, 5, 5, 5, 5, 5, 4, 4, 31, 31, 30, 30, 30 violations (stopped)
+
+So the touched routing fails away from the spot too, on ten nets.
+
+**The untouched nets' guides** (run X14): the same step, with the one
+change that every untouched net keeps its guides while the detailed router
+runs (``eco.tcl`` takes them away for it and puts them back after)::
+
+  12, 2, 7, 0 violations; step passed in 15 minutes (beside three other runs)
+
+Between its input and output databases 8 nets' wires differ (the 5 nets
+that the buffers split and 3 neighbours), 5 nets are new, and the other
+20,571 signal nets' wires are the same, every clock net's among them (a
+checksum over each wire's data, ``openroad`` on both databases). The
+router moves neighbours where it needs to; with their guides it can route
+them back.
+
+**Where the touched nets cross the spot** (run X12, round 1's transition
+step up to its incremental global route): 6 of the 294 touched nets have
+guides in the spot (x 78 to 86 um, y 95 to 103 um): ``_08974_`` on M3
+through it, ``net7191`` on M3 along its western edge, ``_08565_`` and
+``net13199`` at the new BUFx12f, ``net7179`` and ``net13126`` on M5 and M6.
+None of them is named by the 30 markers, which name untouched neighbours
+(run X7's report).
+
+**The incremental global route and nets without guides** (runs X15, X16).
+With the wires and guides of the 1,099 nets around the 30 markers dropped,
+the incremental global route gave 1,082 of them no guides when they were
+dropped after its start (run X15, in the step; stopped) and all 1,099 none
+when they were dropped before it (run X16). A global route that is not
+incremental routed all 1,099 in 12 s (14,183 guides against 12,616 before),
+and left every other net its wires and its 202,206 guides: it passes over a
+net that has a wire, and takes the wires as obstructions (M2's resource
+128,504 against 209,446 with every net routed). So the window of a re-run
+step (``new_route.tcl``) routes its nets with that global route; the
+window of the fourth session kept the old guides of its nets, which the
+incremental route keeps where they still cover the pins, and the region
+adjustment of run X8 changed nothing for the same reason.
+
+**Round 1's transition step among guided neighbours** (run X17, commit
+ab30ce6's rules)::
+
+  attempt 1 (touched, 294 nets): 1,333, 69, 47, 0 violations; step passed in 1,458 s
+
+The spot that stopped every touched attempt since the first try routes
+clean once its untouched nets keep their guides. Run X13 (the B0 start's
+routing given to the detailed router with no net to route, to read what it
+finds in A0's own wires) stopped at once on DRT-0626 (no guides to load)
+and was not run again.
+
+**Run G3's clone at commit ab30ce6** (``make b0-finish-rxe_context_store``,
+``env -i``, four threads, started 22:08 UTC)::
+
+  round 1 FF  hold 4.1 ps at FF: no repair needed
+  round 1 SS  514 transition misses (mended 149 nets: 106 resized, 43 buffers): 294 nets routed again (mode touched) in 1,458 s, 0 router violations
+  round 2 FF  hold 4.2 ps at FF: no repair needed
+  round 2 SS  24 transition misses (mended 8 nets: 5 resized, 3 buffers): 16 nets routed again in 953 s, 0 router violations
