@@ -823,3 +823,15 @@ and was not run again.
   round 1 SS  514 transition misses (mended 149 nets: 106 resized, 43 buffers): 294 nets routed again (mode touched) in 1,458 s, 0 router violations
   round 2 FF  hold 4.2 ps at FF: no repair needed
   round 2 SS  24 transition misses (mended 8 nets: 5 resized, 3 buffers): 16 nets routed again in 953 s, 0 router violations
+  round 3 FF  hold 4.2 ps at FF: no repair needed
+  round 3 SS  10 transition misses (mended 3 nets: 1 resized, 2 buffers): 6 nets routed again in 743 s, 0 router violations
+  round 4 FF  hold 4.2 ps at FF: no repair needed
+  round 4 SS  0 transition misses: no repair needed
+  judged      SS func: setup +22.7 ps, hold +15.4 ps; FF func: hold +4.2 ps; FF shift: hold +5.4 ps; 0 transition misses at SS and FF
+  5_3_repair 3,791 s, 6_finish 211 s, 6_gds 18 s, views 72 + 38 + 45 s
+
+The store's B0 ECO converged for the first time on run G3's store: 514,
+24, 10 and then 0 data pins over 75 ps at SS, every step routing only its
+touched nets, 0 router violations, in four rounds. In all, 48 cells were
+added and 112 resized (160 changes; the B0 pre-count had 146), none moved
+by legalization, no clock-tree cell resized or moved.

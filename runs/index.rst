@@ -381,7 +381,7 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`g2_release_run`
    * - G3
      - all levels
-     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations. Resumed in a later session: the reset pins moved beside the clock (commit defa5f0), the top's third pass to GDS in 6,317 s with no transition miss, SIGNOFF PASS for the top (29 passed) and for the lane's B0; flat timing of the top fails hold by 6.5 ps at FF; the store's B0 routed clean with new global routes but did not converge (514, 326, 351 misses) and was stopped. Resumed again: the fast views' clocked outputs moved to their earliest arrival (the cause of the flat-timing miss), the top's fourth pass to GDS in 7,161 s from the floorplan, SIGNOFF PASS for the top (setup +10.4 ps, hold +7.1 ps), flat timing passes (hold +4.4 ps at FF). Resumed a fourth time: the planted faults of the layout and flat-timing checks caught; the lane's B0 again (same layout, new fast view), SIGNOFF PASS ``rxe_lane_b0`` and its B0 check; the store's B0 with a step run again in a new session: round 1's transition step routed clean from a new global route of every net, but round 2's input had 491 pins over 75 ps against 514; a window of 1,097 nets around the violations left 35; running in round 2 at landing
+     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations. Resumed in a later session: the reset pins moved beside the clock (commit defa5f0), the top's third pass to GDS in 6,317 s with no transition miss, SIGNOFF PASS for the top (29 passed) and for the lane's B0; flat timing of the top fails hold by 6.5 ps at FF; the store's B0 routed clean with new global routes but did not converge (514, 326, 351 misses) and was stopped. Resumed again: the fast views' clocked outputs moved to their earliest arrival (the cause of the flat-timing miss), the top's fourth pass to GDS in 7,161 s from the floorplan, SIGNOFF PASS for the top (setup +10.4 ps, hold +7.1 ps), flat timing passes (hold +4.4 ps at FF). Resumed a fourth time: the planted faults of the layout and flat-timing checks caught; the lane's B0 again (same layout, new fast view), SIGNOFF PASS ``rxe_lane_b0`` and its B0 check; the store's B0 with a step run again in a new session: round 1's transition step routed clean from a new global route of every net, but round 2's input had 491 pins over 75 ps against 514; a window of 1,097 nets around the violations left 35; running in round 2 at landing. Resumed a fifth time (commit ab30ce6): the store's B0 with its touched nets routed among neighbours that keep their guides converged in four rounds (514, 24, 10, 0 data pins over 75 ps at SS; 48 cells added, 112 resized, none moved; 0 router violations; repair 3,791 s), to GDS and views
      - top +10.4 (sign-off, SS)
      - 0
      - top +7.1 (sign-off, FF)
@@ -449,6 +449,67 @@ placement. The records below the table give the cause and fix of each.
      - 30 (router, B0)
      - not read
      - :doc:`g3_release_run`
+
+   * - X9
+     - rxe_context_store
+     - scratch, four threads: the store's first B0 transition step routed straight from a new global route made as the route stage's (its layer adjustments from A0's placement estimate, three attempts, the SRAM pin channels): 0 violations in five iterations, 2,714 s; round 2's input still had 486 data pins over 75 ps (worst 148.9 ps), the detours on other crossbar nets
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`g3_release_run`
+   * - X10
+     - rxe_cluster
+     - scratch, six threads: the top's first B0 transition step straight from a new global route of every net: 515 of overflow, all inside lanes 2 and 3 at their north edges, which the route stage's rule did not let stand; with overflow allowed inside the partitions' outlines, 9,355 violations in the first detailed iteration; stopped
+     - not timed
+     - not timed
+     - not timed
+     - 515 (inside the lanes)
+     - stopped
+     - not read
+     - :doc:`b0c_top_eco_trials`
+   * - X11, X14
+     - rxe_context_store
+     - scratch, four threads: round 2's hold step on run X9's database (5 hold buffers, 10 nets touched): with the untouched nets' guides taken away 2 violations from the second iteration on and 30 at the eighteenth (stopped); with their guides kept 12, 2, 7, 0, and every other net's wires the same but 3 neighbours'
+     - not timed
+     - not timed
+     - +4.2 (flow, FF, B0)
+     - not run
+     - 0 (router, X14)
+     - not read
+     - :doc:`g3_release_run`
+   * - X12, X13, X15, X16
+     - rxe_context_store
+     - scratch: the touched nets whose incremental guides cross the spot (6 of 294); the incremental global route gives nets whose guides were dropped no guides (1,082 and 1,099 of 1,099), a global route that is not incremental routes them in 12 s around the other nets' wires; X13 stopped on DRT-0626
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not read
+     - :doc:`g3_release_run`
+   * - X17
+     - rxe_context_store
+     - scratch, four threads: the store's first B0 transition step with the untouched nets' guides kept: 1,333, 69, 47, 0 violations, 1,458 s (the same step in run G3's clone, fifth session)
+     - +22.1 (flow, SS)
+     - 0
+     - not run
+     - not run
+     - 0 (router, B0)
+     - not read
+     - :doc:`g3_release_run`
+   * - X18
+     - rxe_cluster
+     - scratch, six threads: the top's first B0 transition step (170 nets mended, 338 touched) with the untouched nets' guides kept: 2,541, 125, 76, 1, 1, 0 violations, 2,939 s
+     - +10.4 (flow, SS)
+     - 0
+     - not run
+     - not run
+     - 0 (router, B0)
+     - not read
+     - :doc:`b0c_top_eco_trials`
 
 Closing table: the top's misses of run F5 by class
 ==================================================
