@@ -460,10 +460,16 @@ flat-timing-%: $(BUILD)/%/6_final.odb
 flat-timing-faults: $(BUILD)/rxe_cluster/6_final.odb
 	bash tests/flat_timing/run rxe_cluster --faults
 
+# The B0 top on the B0 partitions, under the B0 constraints (10 ps of hold
+# uncertainty), in its own folder.
+flat-timing-b0: $(B0)/rxe_cluster/6_final.odb
+	BUILD_ROOT=$(abspath $(B0)) SDC_DIR=$(abspath $(B0_SDC)) FLAT_TIMING_DIR=$(abspath $(BUILD))/flat_timing_b0 \
+	  bash tests/flat_timing/run rxe_cluster
+
 # The project's own scripts on the finished levels; each runs to its end and
 # the target fails if any of them failed.
 OWN_CHECKS := $(foreach level,$(LEVELS),scan-shift-$(level) targets-$(level) layout-$(level)) layout-faults \
-  flat-timing-rxe_cluster flat-timing-faults reset-xsim $(foreach level,$(LEVELS),b0-check-$(level)) b0-faults
+  flat-timing-rxe_cluster flat-timing-faults reset-xsim $(foreach level,$(LEVELS),b0-check-$(level)) b0-faults flat-timing-b0
 
 own-checks:
 	@mkdir -p $(OWN_DIR)
@@ -473,7 +479,7 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
-.PHONY: signoff own-checks layout-faults flat-timing-faults
+.PHONY: signoff own-checks layout-faults flat-timing-faults flat-timing-b0
 
 # B0 TARGETS AND HAND-OFF
 include $(FLOW)/checks/b0.mk
