@@ -597,13 +597,15 @@ only added or resized. Its targets are:
 
 We have run B0 on the lane (SIGNOFF PASS in run G3, again on commit
 60b69e5 with the same layout: setup +89.4 ps, hold +3.3 ps at 10 ps of
-uncertainty, 0.18% of instances changed, 0.07% moved). The store's B0 has
-not converged: its first transition step leaves router violations in one
-spot of the crossbar unless every net is routed again, and after that the
-misses over 75 ps do not fall. The top's B0 has run only as a scratch
-trial, which met router violations in its first transition step too
-(README, open items). The B0 pre-count of each level
-stands in the README under Targets and results.
+uncertainty, 0.18% of instances changed, 0.07% moved) and on the store
+(SIGNOFF PASS in run G3 on commit ab30ce6: setup +22.7 ps, hold +4.2 ps at
+10 ps of uncertainty, 0.80% of instances changed, 0.32% moved; 48 cells
+added and 112 resized; no data pin over 75 ps at SS, TT or FF). Both
+partitions' B0 views (LEF, and Liberty at SS, TT and FF) come from those
+databases. The top's B0 was started on them and had not finished at
+landing (README, open items), so the top has no B0 views or figures yet.
+The B0 pre-count of each level stands in the README under Targets and
+results.
 
 Known limits and open items
 ---------------------------
@@ -611,14 +613,16 @@ Known limits and open items
 - The cluster is not signed off as a whole. A0 passes sign-off at every
   level in run G3 (the top: setup +10.4 ps, hold +7.1 ps, 0 transition
   misses, DRC, LVS, IR and the routing rules) and flat timing (hold +4.4 ps
-  at FF). B0 is signed off on the lane only; the store's and the top's B0
-  ECOs are open (see `Revision B0`_).
+  at FF). B0 is signed off on the lane and the store; the top's B0 ECO is
+  open (see `Revision B0`_).
 - The top's view of a partition models its clock pin as one lumped
   capacitance, so the top reads a partition's outputs a few picoseconds late
   for hold (3.1 ps on run G3's third pass). Flat timing is the check of
   record across a partition's edge.
-- The store's setup slack is +22.1 ps and its hold +9.1 ps at sign-off, the
-  lane's hold +6.3 ps, both below B0's 10 ps of hold uncertainty.
+- The store's setup slack is +22.1 ps and its hold +9.1 ps at A0's
+  sign-off, the lane's hold +6.3 ps, both below B0's 10 ps of hold
+  uncertainty; at B0's sign-off, with that uncertainty, the store holds by
+  +4.2 ps and the lane by +3.3 ps.
 - The top's setup rests on a 45 ps repair margin. With 20 ps in run F4, the
   dispatcher's ``record_flow`` to ``predecessor_chunk`` path (27 logic
   levels) lost 37.8 ps from global route to the extracted layout.

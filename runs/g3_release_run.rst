@@ -835,3 +835,27 @@ The store's B0 ECO converged for the first time on run G3's store: 514,
 touched nets, 0 router violations, in four rounds. In all, 48 cells were
 added and 112 resized (160 changes; the B0 pre-count had 146), none moved
 by legalization, no clock-tree cell resized or moved.
+
+``make signoff-rxe_context_store_b0 RECORD=1`` (four threads, 23:13 to
+23:43 UTC): **SIGNOFF PASS rxe_context_store_b0, 29 passed** (not
+applicable: antenna, rebuilt, levels, faults, record). Its figures: setup
++22.7 ps, hold +4.2 ps with the B0 uncertainty of 10 ps, 0.80% of
+instances changed and 0.32% moved (sign-off's ``cells_moved``; the
+project's check counts 0 cells moved by legalization, as the repair
+summary does, and the two measures were not compared), power 36.48 mW (an
+estimate: the typical-only SRAM model), DRC on 36 of 169 windows, LVS, IR,
+the routing rules, ``equiv`` (with ``scan_en`` at 0) and ``frozen`` all
+pass; ``runs/signoff.csv`` carries its rows. ``make
+b0-check-rxe_context_store``: PASS (160 added plus resized, 0.81% of
+19,847 A0 cells; 0 moved; hold buffers 7.41% of the standard-cell area;
+SLVT 5.05%; 0 data pins over 75 ps at SS, TT and FF in both modes). The
+``signoff/pending`` row ``rxe_context_store_b0:*`` is removed.
+
+**The top's B0 started on them** (``make b0-finish-rxe_cluster``, twelve
+threads, 23:05 UTC, on the lane's and the store's B0 views). Its hold step
+found 174 endpoints under the 7 ps floor (run X5, on the store's A0 views,
+had found 6) and inserted 177 hold buffers. The store's round 1 mended
+every output port over 75 ps (``ctx_rsp_data[215]`` at 99.98 ps among
+them), which would make the store's outputs arrive earlier at FF; which
+paths the 174 endpoints lie on was not traced. Its first touched routing (352 nets) was
+running at landing.

@@ -37,6 +37,26 @@ rxe_context_store,setup_slack_ns,0.022145
 rxe_context_store,synth_cells,13516
 rxe_context_store,timed_endpoints,12510
 rxe_context_store,wire_length_um,200943
+rxe_context_store_b0,b0_changed_pct,0.804222
+rxe_context_store_b0,b0_moved_pct,0.321689
+rxe_context_store_b0,bench_cycles,67827
+rxe_context_store_b0,bench_nine_flows_bytes_per_cycle,3.192
+rxe_context_store_b0,bench_one_flow_bytes_per_cycle,0.459
+rxe_context_store_b0,bench_scan_gbps,25.6
+rxe_context_store_b0,bench_window_end_ns,84485
+rxe_context_store_b0,bench_window_start_ns,79477.5
+rxe_context_store_b0,cell_area_um2,2851.91
+rxe_context_store_b0,core_area_um2,15627.5
+rxe_context_store_b0,die_area_um2,16172.2
+rxe_context_store_b0,excepted_endpoints,0
+rxe_context_store_b0,exceptions,4
+rxe_context_store_b0,hold_slack_ns,0.004161
+rxe_context_store_b0,period_ns,1.25
+rxe_context_store_b0,power_mw,36.4842
+rxe_context_store_b0,setup_slack_ns,0.0227
+rxe_context_store_b0,synth_cells,13516
+rxe_context_store_b0,timed_endpoints,12510
+rxe_context_store_b0,wire_length_um,201055
 rxe_lane,bench_cycles,67827
 rxe_lane,bench_nine_flows_bytes_per_cycle,3.192
 rxe_lane,bench_one_flow_bytes_per_cycle,0.459
