@@ -106,7 +106,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-Since commit fce36fc the lane's placement, targets and early checks run beside the function checks: a clean clone of that commit passed in 897 s (15 minutes) with one four-thread check running beside it, and a clean clone of commit 60b69e5 in 1,249 s (21 minutes) beside a four-thread B0 run and a four-thread scratch routing. Before that, in sequence, a clean clone of commit 61d7e53 passed in 1,593 s (27 minutes) with nothing else running, commit dc0e4fd in 1,466 s; commit a1a8c4f passed in 2,049 s (34 minutes) beside the release run's top, two sign-off runs and a B0 run (load 9 to 12 on 15 cores); commit 89d4282 passed in 1,588 s on a lighter load; before coverage was added, 14 to 27 minutes. It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
+Since commit fce36fc the lane's placement, targets and early checks run beside the function checks: a clean clone of that commit passed in 897 s (15 minutes) with one four-thread check running beside it, a clean clone of commit 60b69e5 in 1,249 s (21 minutes) beside a four-thread B0 run and a four-thread scratch routing, and a clean clone of commit 86a3f21 in 1,028 s (17 minutes) beside the top's twelve-thread B0 run. Before that, in sequence, a clean clone of commit 61d7e53 passed in 1,593 s (27 minutes) with nothing else running, commit dc0e4fd in 1,466 s; commit a1a8c4f passed in 2,049 s (34 minutes) beside the release run's top, two sign-off runs and a B0 run (load 9 to 12 on 15 cores); commit 89d4282 passed in 1,588 s on a lighter load; before coverage was added, 14 to 27 minutes. It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
 
 Other targets:
 
