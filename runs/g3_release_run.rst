@@ -816,6 +816,19 @@ routing given to the detailed router with no net to route, to read what it
 finds in A0's own wires) stopped at once on DRT-0626 (no guides to load)
 and was not run again.
 
+**The window of a re-run step, exercised** (run X19, three threads, commit
+ab30ce6's rules): round 1's transition step given the window's marker and
+the 1,099 nets around run X7's 30 markers, as a re-run session would be::
+
+  b0 rules: 1376 nets without wires routed globally anew
+  attempt 1 (touched, 1,376 nets): 3,158, 143, 46, 1, 1, 0 violations; step passed in 1,438 s
+
+The step's summary counts the window's 1,082 nets that the step did not
+touch under "for DRT-1231", the name of the list that carries them
+(``repair.tcl``, left as it is so that A0's signatures stay). The window
+was not needed in a run: the touched routing alone routed this step clean
+(run X17). The last way, a new global route of every net, ran as run X9.
+
 **Run G3's clone at commit ab30ce6** (``make b0-finish-rxe_context_store``,
 ``env -i``, four threads, started 22:08 UTC)::
 

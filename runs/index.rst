@@ -500,6 +500,16 @@ placement. The records below the table give the cause and fix of each.
      - 0 (router, B0)
      - not read
      - :doc:`g3_release_run`
+   * - X19
+     - rxe_context_store
+     - scratch, three threads: the store's first B0 transition step run as a re-run session's window would run it (the 294 touched nets and 1,082 more around run X7's markers routed by a global route around the other nets' wires): 3,158, 143, 46, 1, 1, 0 violations, 1,438 s
+     - +22.1 (flow, SS)
+     - 0
+     - not run
+     - not run
+     - 0 (router, B0)
+     - not read
+     - :doc:`g3_release_run`
    * - X18
      - rxe_cluster
      - scratch, six threads: the top's first B0 transition step (170 nets mended, 338 touched) with the untouched nets' guides kept: 2,541, 125, 76, 1, 1, 0 violations, 2,939 s
