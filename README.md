@@ -62,7 +62,7 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The flow's stages before routing still judge and repair with SS and FF in one session and the SDC read before any parasitics (the port budgets' reference register then differs from sign-off's); the repair after routing judges as sign-off does (run J1). In the shift mode the flow's sessions leave 951 of the top's 3,770 registers without a scan_clk arrival (their clock gates' test enable is held at 1, which OpenSTA does not pass), so the reference register there still differs from sign-off's by about 2 ps; hold after routing is repaired to 3 ps in the func mode for it.
 - Run G3's first two top passes left transition misses (`scan_out[3]` at 149.3 ps, then the two reset inputs at 153.3 and 151.6 ps, laid on M2 under the store); both causes are fixed (a mend that keeps strong drivers and repeats long wires, commit 6570112; the reset pins beside the clock, commit defa5f0), and the third pass has none.
 - The top's B0 ECO is open: started in run G3's build on the signed-off B0 views of the lane and the store, it was in its first hold step's routing at landing (177 hold buffers, where a trial on the store's A0 views needed 6; the paths were not traced). Its first transition step routed clean in a trial (run X18). It stands in `signoff/pending`; its sign-off run, flat timing of the B0 top (`make flat-timing-b0`, new) and the hand-off of the release run follow it.
-- The B0 ECOs of the store and the top keep the untouched nets' guides while the router runs; A0's repair (`eco.tcl`) still takes them away, as A0 was built. The lane's B0 (signed off) was built that way too. The fallbacks of a failed touched step (a window of nets around the violations routed globally anew, then every net) have not been needed in a run since; the window was tried on the old routing only in parts (runs X15, X16), and the new global route of every net routes clean but moves slews (run X9).
+- The B0 ECOs of the store and the top keep the untouched nets' guides while the router runs; A0's repair (`eco.tcl`) still takes them away, as A0 was built. The lane's B0 (signed off) was built that way too. The fallbacks of a failed touched step (a window of nets around the violations routed globally anew, then every net) have not been needed in a run since; the window, exercised on the store's first transition step, routed clean (run X19), and the new global route of every net routes clean but moves slews (run X9).
 - Run X1 showed that the flow's results do not depend on the thread count (the store on eight threads gave run G3's databases, views and layout bit for bit, in 4,821 s against 6,800 s). Running the store on eight threads is held back while run G3's build is in use, since it would change the store's signatures there.
 - The store's setup slack is +9.6 ps, on bank 6's read data to the response registers (run Q1): the far bank, the SRAM's clock 67 ps late behind its hold buffer, and seven repair buffers that detour on the last net. Not changed in this pass. Both partitions' hold (+6.3 and +5.9 ps at sign-off) is below the B0 stepping's 10 ps.
 - The top's setup after routing rests on repairing it to 45 ps on the estimates (`level_setup_margin` of the top, commit 48b3a98): in run F4, with 20 ps, the dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) lost 37.8 ps from global route to the extracted layout. If later changes take that margin away, the path calls for an RTL change (a pipeline stage or a shallower compare), which the freeze admits with that report line.
