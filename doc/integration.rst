@@ -602,8 +602,12 @@ uncertainty, 0.18% of instances changed, 0.07% moved) and on the store
 10 ps of uncertainty, 0.80% of instances changed, 0.32% moved; 48 cells
 added and 112 resized; no data pin over 75 ps at SS, TT or FF). Both
 partitions' B0 views (LEF, and Liberty at SS, TT and FF) come from those
-databases. The top's B0 was started on them and had not finished at
-landing (README, open items), so the top has no B0 views or figures yet.
+databases. The top's B0 ECO ran on them in run G3 and passes flat timing
+across them (setup +8.0 ps at SS, hold +1.3 ps at FF with B0's 10 ps of
+hold uncertainty), but it is not signed off: its database carries the
+partitions' A0 abstracts, against which it was routed, and one pin (the
+store's ``ctx_req_data[55]`` from lane 0) stands at 75.3 to 75.8 ps
+(README, open items).
 The B0 pre-count of each level stands in the README under Targets and
 results.
 
@@ -613,8 +617,8 @@ Known limits and open items
 - The cluster is not signed off as a whole. A0 passes sign-off at every
   level in run G3 (the top: setup +10.4 ps, hold +7.1 ps, 0 transition
   misses, DRC, LVS, IR and the routing rules) and flat timing (hold +4.4 ps
-  at FF). B0 is signed off on the lane and the store; the top's B0 ECO is
-  open (see `Revision B0`_).
+  at FF). B0 is signed off on the lane and the store; the top's B0 is
+  not signed off yet (see `Revision B0`_).
 - The top's view of a partition models its clock pin as one lumped
   capacitance, so the top reads a partition's outputs a few picoseconds late
   for hold (3.1 ps on run G3's third pass). Flat timing is the check of

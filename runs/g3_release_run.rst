@@ -864,11 +864,58 @@ b0-check-rxe_context_store``: PASS (160 added plus resized, 0.81% of
 SLVT 5.05%; 0 data pins over 75 ps at SS, TT and FF in both modes). The
 ``signoff/pending`` row ``rxe_context_store_b0:*`` is removed.
 
-**The top's B0 started on them** (``make b0-finish-rxe_cluster``, twelve
-threads, 23:05 UTC, on the lane's and the store's B0 views). Its hold step
+**The top's B0 on them** (``make b0-finish-rxe_cluster``, twelve
+threads, 23:13 UTC, on the lane's and the store's B0 views). Its hold step
 found 174 endpoints under the 7 ps floor (run X5, on the store's A0 views,
 had found 6) and inserted 177 hold buffers. The store's round 1 mended
 every output port over 75 ps (``ctx_rsp_data[215]`` at 99.98 ps among
 them), which would make the store's outputs arrive earlier at FF; which
-paths the 174 endpoints lie on was not traced. Its first touched routing (352 nets) was
-running at landing.
+paths the 174 endpoints lie on was not traced::
+
+  round 1 FF  hold 2.1 ps at FF: 177 added; 352 nets routed again (mode touched) in 1,155 s, 0 router violations
+  round 1 SS  setup 10.4 ps, 285 transition misses (mended 169 nets: 145 resized, 24 buffers): 336 nets in 1,279 s, 0 router violations
+  round 2 FF  hold 5.9 ps at FF: 9 added; 18 nets in 967 s, 0 router violations
+  round 2 SS  setup 6.4 ps, 29 transition misses (mended 15 nets: 8 resized, 7 buffers), 0 router violations
+  round 3 FF  hold 7.0 ps at FF: no repair needed
+  round 3 SS  setup 6.7 ps, 3 transition misses (mended 3 nets: 3 resized), 0 router violations
+  round 4 FF  hold 7.0 ps at FF: no repair needed
+  round 4 SS  setup 7.0 ps, 0 transition misses: no repair needed
+  judged      SS func: setup +7.0 ps; FF func: hold +7.0 ps; FF shift: hold +7.1 ps; 0 transition misses at SS and FF
+  5_3_repair 6,333 s, 6_finish 288 s, 6_gds 35 s (GDS at 01:05 UTC)
+
+The top's B0 ECO converged in four rounds too, every step routing only
+its touched nets with 0 router violations: 217 cells added (186 of them
+hold buffers) and 156 resized, none moved by legalization, no clock-tree
+cell resized or moved. Setup at SS came down from +10.4 to +7.0 ps in the
+flow's judging. Its sign-off run (``make signoff-rxe_cluster_b0
+RECORD=1``), ``make b0-check-rxe_cluster`` and ``make flat-timing-b0``
+started at 01:05 UTC, side by side:
+
+- ``make flat-timing-b0`` (new, commit b8c574d; the B0 top on the B0
+  partitions' netlists and parasitics, B0 constraints): PASS in all four
+  sessions (func and shift at SS and FF), setup +8.0 ps at SS, hold +1.3 ps
+  at FF with the 10 ps of hold uncertainty, port-register skew at most
+  54.5 ps (lane 0, at SS) against the 62.5 ps limit. The flow read hold
+  +7.0 ps through the views.
+- ``make b0-check-rxe_cluster``: FAIL on one pin. Counts pass (373 added
+  plus resized, 1.15% of 32,400 A0 cells; 0 moved; hold buffers 5.55% of
+  the standard-cell area; SLVT 7.32%), but ``u_context_store/ctx_req_data[55]``
+  is at 75.3 ps at SS, 75.5 ps at TT and 75.8 ps at FF, in both modes. The
+  net runs unbuffered from lane 0's output to the store's input (136
+  guides, the same wire as A0's); the repair's last judging at SS read no
+  miss on its step database, and the check reads the finished database
+  with its own extraction at every corner (the 0.3 ps between the two at SS,
+  and why FF reads more than SS through the views, were not traced).
+- The sign-off run: ``macros`` FAIL, 9 of 11 items: the B0 partition LEFs
+  differ from the LEFs that the layout was made with (lane: 25
+  differences, store: 41: obstructions on the threshold-voltage layers and
+  more). Cause, checked on both top databases (a hash over every
+  obstruction and pin shape of the masters ``rxe_lane`` and
+  ``rxe_context_store``): the B0 top's database carries the partition
+  masters of A0's views, unchanged, since ``b0_start.tcl`` starts from
+  A0's top database and the masters come with it; the top's B0 routing was
+  made against A0's abstracts. Every item judged by 01:24 UTC passed but
+  that one (lock, size, design, structure, equiv, grid, parasitics,
+  electrical, slack, bench, placement, corners, crossings, frozen,
+  coverage, clocks, exceptions, constrained, sdc, gatesim); the rest (drc,
+  lvs, ir, routing, mutants, power) were running at landing.

@@ -4,7 +4,7 @@ The RXE cluster scans network payload for bounded-repetition regular expressions
 
 ![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run G3, fourth pass, the flow's final database)](runs/img/rxe_cluster_final.png)
 
-The design is **not signed off** as a whole. Revision A0 has SIGNOFF PASS at every level in the release run G3 (`make signoff RECORD=1` from a clean clone, resumed in four later sessions on the same build by the content signatures, as its record says): `rxe_lane` (setup +92.2 ps, hold +6.3 ps), `rxe_context_store` (setup +22.1 ps, hold +9.1 ps) and `rxe_cluster` on its fourth pass (setup +10.4 ps, hold +7.1 ps, 29 items passed in both modes at SS, TT and FF, commit 3a8c2d7). The project's own A0 checks pass on that build, flat timing of the top included (hold +4.4 ps at FF). Revision B0 is signed off on the lane (SIGNOFF PASS `rxe_lane_b0`, again on commit 60b69e5) and on the store (SIGNOFF PASS `rxe_context_store_b0` on commit ab30ce6, its ECO converged in four rounds once the router kept the untouched nets' guides); the top's B0 ECO was started on those views in run G3's build and had not finished at landing, so it stands in `signoff/pending`. The figures of this README come from commit 3a8c2d7 unless a row names a later commit or another run.
+The design is **not signed off** as a whole. Revision A0 has SIGNOFF PASS at every level in the release run G3 (`make signoff RECORD=1` from a clean clone, resumed in four later sessions on the same build by the content signatures, as its record says): `rxe_lane` (setup +92.2 ps, hold +6.3 ps), `rxe_context_store` (setup +22.1 ps, hold +9.1 ps) and `rxe_cluster` on its fourth pass (setup +10.4 ps, hold +7.1 ps, 29 items passed in both modes at SS, TT and FF, commit 3a8c2d7). The project's own A0 checks pass on that build, flat timing of the top included (hold +4.4 ps at FF). Revision B0 is signed off on the lane (SIGNOFF PASS `rxe_lane_b0`, again on commit 60b69e5) and on the store (SIGNOFF PASS `rxe_context_store_b0` on commit ab30ce6, its ECO converged in four rounds once the router kept the untouched nets' guides); the top's B0 ECO, run on those views in run G3's build, converged to GDS and passes flat timing across the B0 partitions, but is not signed off: its database still carries A0's partition abstracts (sign-off's `macros` item), and one pin stands at 75.3 ps at SS (75.8 ps at FF) in the project's B0 check; both stand in `signoff/pending`. The figures of this README come from commit 3a8c2d7 unless a row names a later commit or another run.
 
 
 ## Targets and results
@@ -19,7 +19,7 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC; B0's copies come from `eco/b0/sdc.patch` | |
 | B0 ECO, lane | hold 10 ps, 75 ps on data nets, setup met, at most 3% added or resized and 2% moved, hold buffers at most 10% | SIGNOFF PASS `rxe_lane_b0` on run G3's lane (again on commit 60b69e5, the same layout): setup +89.4 ps, hold +3.3 ps, 0.18% of instances changed, 0.07% moved (sign-off); the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF); estimates | B0a, G3 |
 | B0 ECO, store | as for the lane | SIGNOFF PASS `rxe_context_store_b0` on run G3's store (commit ab30ce6): setup +22.7 ps, hold +4.2 ps, 0.80% of instances changed, 0.32% moved (sign-off); 514, 24, 10, then 0 data pins over 75 ps at SS in four rounds, 48 cells added and 112 resized, 0 moved by legalization, 0 router violations; the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF, hold buffers 7.41%); estimates. The earlier tries on this store (router violations in one spot, or a new global route of every net whose detours kept 486 to 491 pins over 75 ps) are in run G3's record | G3, X9 to X17 |
-| B0 ECO, top | as for the lane | started in run G3's build on the lane's and the store's B0 views (its hold step: 177 hold buffers, 352 nets routed again), not finished at landing; a scratch trial's first transition step (run X18, the store's A0 views standing in) routed its 338 touched nets clean with the untouched nets' guides kept, where run X5 without them had left 38 violations: open | B0c, X5, X18, G3 |
+| B0 ECO, top | as for the lane | run G3's build (commit ab30ce6, on the B0 partitions' views): 285, 29, 3, then 0 data pins over 75 ps at SS in four rounds, 217 cells added (186 hold buffers) and 156 resized, 1.15% of cells, 0 moved, 0 router violations (flow: setup +7.0 ps at SS, hold +7.0 ps at FF); flat timing of the B0 top on the B0 partitions passes (setup +8.0 ps at SS, hold +1.3 ps at FF, skew at most 54.5 ps); the project's B0 check misses one pin (`u_context_store/ctx_req_data[55]`, 75.3 ps at SS, 75.8 ps at FF); sign-off's `macros` item fails, since the top's database carries A0's partition abstracts; its other items judged by landing pass: miss | B0c, X18, G3 |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
 | max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 0 misses at SS, TT and FF in both modes (sign-off of run G3's fourth pass; third pass worst 98.6 ps at SS on `cfg_rdata[4]`; run F6: 6 pins at SS, worst 207 ps) | G3 |
 | hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%, top 5.29% (layout check of run G3's fourth pass) | F2, G3 |
@@ -47,7 +47,7 @@ The release run G3 (`make signoff RECORD=1` from a clean clone of commit 7ab9ee0
 
 In a third session the cause of that flat-timing miss was found: `write_timing_model` keeps each clocked output's latest arrival at the fast corner too, so the top read lane 3's outputs 7.4 ps late. The fast views now carry the earliest arrival (`flow/scripts/hold_view.tcl`), the top keeps 7 ps of hold after routing for the lumped clock-pin load of the views, and the top's fourth pass (floorplan to GDS in 7,161 s) signed off and passes flat timing. The store's B0 ECO, tried with touched routing and a new global route in the same session as fallback (run H1), stopped on the same 30 router violations.
 
-In a fifth session the store's B0 ECO converged. The router had failed because the ECO's routing took the untouched nets' guides away while the detailed router ran: it then moves neighbours where it needs to and cannot route them back. With every untouched net keeping its guides (`eco/b0/new_route.tcl`, eco.tcl's routing with that one change; A0 is unchanged), the first transition step routes clean (1,333, 69, 47, 0 violations), and the store's B0 went 514, 24, 10, 0 data pins over 75 ps at SS in four rounds, each routing only its touched nets, and signed off (**SIGNOFF PASS** `rxe_context_store_b0`). A new global route of every net, now made as the route stage makes it, still sends crossbar nets on detours (run X9: 486 pins over 75 ps after round 1), so it stays only as the last way for a step whose touched routing and window fail. The top's B0 ECO was started on the B0 partitions' views and was running at landing.
+In a fifth session the store's B0 ECO converged. The router had failed because the ECO's routing took the untouched nets' guides away while the detailed router ran: it then moves neighbours where it needs to and cannot route them back. With every untouched net keeping its guides (`eco/b0/new_route.tcl`, eco.tcl's routing with that one change; A0 is unchanged), the first transition step routes clean (1,333, 69, 47, 0 violations), and the store's B0 went 514, 24, 10, 0 data pins over 75 ps at SS in four rounds, each routing only its touched nets, and signed off (**SIGNOFF PASS** `rxe_context_store_b0`). A new global route of every net, now made as the route stage makes it, still sends crossbar nets on detours (run X9: 486 pins over 75 ps after round 1), so it stays only as the last way for a step whose touched routing and window fail. The top's B0 ECO, on the B0 partitions' views, went 285, 29, 3, 0 pins over 75 ps in four rounds with 0 router violations (186 hold buffers, where the store's A0 views had called for 6), and flat timing of the B0 top across the B0 partitions passes; it is not signed off, since its database carries A0's partition abstracts (found by sign-off's `macros` item) and one pin stands 0.3 to 0.8 ps over 75 ps.
 
 In a fourth session the planted faults of the layout and flat-timing checks were caught on the fourth-pass top, so every own A0 check of the top passes, and the lane's B0 was built again (same layout, new fast view) and signed off again. The store's B0 step that leaves router violations now runs again from its input in a new session: with every net routed from a new global route it routes clean, but that moves too many slews (round 2's input: 491 pins over 75 ps against 514; 117 of them had been under 60 ps), and with only the nets within 3 um of the violations it leaves 35. The violations sit in one spot of the crossbar's port 3 queue where the ECO changes almost no cell (run G3's record). A scratch trial of the top's B0 (run X5) shows the same kind of failure in its first transition step (38 violations; 1 with the window).
 
@@ -61,7 +61,7 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The repair after routing routes only the nets whose pins changed, and the router keeps every other net's wires in its first iteration (run A1c: all 30,492 other nets the same), but its later iterations rip up neighbours of new violations: in run F6's repair 63 untouched nets were routed again, four of them clock nets. Holding the other wires (special nets in a scratch session, the changed wiring spliced back) is not written. A step costs 8 to 16 minutes at the top on twelve threads, since the router passes over the whole die.
 - The flow's stages before routing still judge and repair with SS and FF in one session and the SDC read before any parasitics (the port budgets' reference register then differs from sign-off's); the repair after routing judges as sign-off does (run J1). In the shift mode the flow's sessions leave 951 of the top's 3,770 registers without a scan_clk arrival (their clock gates' test enable is held at 1, which OpenSTA does not pass), so the reference register there still differs from sign-off's by about 2 ps; hold after routing is repaired to 3 ps in the func mode for it.
 - Run G3's first two top passes left transition misses (`scan_out[3]` at 149.3 ps, then the two reset inputs at 153.3 and 151.6 ps, laid on M2 under the store); both causes are fixed (a mend that keeps strong drivers and repeats long wires, commit 6570112; the reset pins beside the clock, commit defa5f0), and the third pass has none.
-- The top's B0 ECO is open: started in run G3's build on the signed-off B0 views of the lane and the store, it was in its first hold step's routing at landing (177 hold buffers, where a trial on the store's A0 views needed 6; the paths were not traced). Its first transition step routed clean in a trial (run X18). It stands in `signoff/pending`; its sign-off run, flat timing of the B0 top (`make flat-timing-b0`, new) and the hand-off of the release run follow it.
+- The top's B0 ECO is open. It converged in run G3's build (above), but `b0_start.tcl` starts from A0's top database, whose partition masters are A0's abstracts: the top's B0 was placed and routed against them, not against the B0 partitions' LEFs, which differ (sign-off's `macros` item: 25 differences for the lane, 41 for the store). The top's B0 start has to take the B0 partitions' masters before its ECO, and the ECO run again. One pin, `u_context_store/ctx_req_data[55]` (lane 0's output into the store, unbuffered), is at 75.3 ps at SS and 75.8 ps at FF in the project's B0 check, where the repair's last judging at SS read no miss (the difference not traced). Its sign-off run was still running at landing. Both stand in `signoff/pending`; the hand-off of the release run follows.
 - The B0 ECOs of the store and the top keep the untouched nets' guides while the router runs; A0's repair (`eco.tcl`) still takes them away, as A0 was built. The lane's B0 (signed off) was built that way too. The fallbacks of a failed touched step (a window of nets around the violations routed globally anew, then every net) have not been needed in a run since; the window, exercised on the store's first transition step, routed clean (run X19), and the new global route of every net routes clean but moves slews (run X9).
 - Run X1 showed that the flow's results do not depend on the thread count (the store on eight threads gave run G3's databases, views and layout bit for bit, in 4,821 s against 6,800 s). Running the store on eight threads is held back while run G3's build is in use, since it would change the store's signatures there.
 - The store's setup slack is +9.6 ps, on bank 6's read data to the response registers (run Q1): the far bank, the SRAM's clock 67 ps late behind its hold buffer, and seven repair buffers that detour on the last net. Not changed in this pass. Both partitions' hold (+6.3 and +5.9 ps at sign-off) is below the B0 stepping's 10 ps.
