@@ -381,7 +381,7 @@ placement. The records below the table give the cause and fix of each.
      - :doc:`g2_release_run`
    * - G3
      - all levels
-     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations. Resumed in a later session: the reset pins moved beside the clock (commit defa5f0), the top's third pass to GDS in 6,317 s with no transition miss, SIGNOFF PASS for the top (29 passed) and for the lane's B0; flat timing of the top fails hold by 6.5 ps at FF; the store's B0 routed clean with new global routes but did not converge (514, 326, 351 misses) and was stopped. Resumed again: the fast views' clocked outputs moved to their earliest arrival (the cause of the flat-timing miss), the top's fourth pass to GDS in 7,161 s from the floorplan, SIGNOFF PASS for the top (setup +10.4 ps, hold +7.1 ps), flat timing passes (hold +4.4 ps at FF). Resumed a fourth time: the planted faults of the layout and flat-timing checks caught; the lane's B0 again (same layout, new fast view), SIGNOFF PASS ``rxe_lane_b0`` and its B0 check; the store's B0 with a step run again in a new session: round 1's transition step routed clean from a new global route of every net, but round 2's input had 491 pins over 75 ps against 514; a window of 1,097 nets around the violations left 35; running in round 2 at landing. Resumed a fifth time (commit ab30ce6): the store's B0 with its touched nets routed among neighbours that keep their guides converged in four rounds (514, 24, 10, 0 data pins over 75 ps at SS; 48 cells added, 112 resized, none moved; 0 router violations; repair 3,791 s), to GDS and views
+     - release run from a clean clone of commit 7ab9ee0 on a new machine (run G2's build was lost with the old one): both partitions rebuilt to run G2's figures and SIGNOFF PASS; the top to GDS in 3 h 46 min (route stage 3,382 s, 0 router violations); its repair run again on commit 6570112 mended scan_out[3] but left 2 pins at 153.3 and 151.6 ps at SS (M2 along the die's bottom edge); the store's B0 ECO failed on 30 router violations. Resumed in a later session: the reset pins moved beside the clock (commit defa5f0), the top's third pass to GDS in 6,317 s with no transition miss, SIGNOFF PASS for the top (29 passed) and for the lane's B0; flat timing of the top fails hold by 6.5 ps at FF; the store's B0 routed clean with new global routes but did not converge (514, 326, 351 misses) and was stopped. Resumed again: the fast views' clocked outputs moved to their earliest arrival (the cause of the flat-timing miss), the top's fourth pass to GDS in 7,161 s from the floorplan, SIGNOFF PASS for the top (setup +10.4 ps, hold +7.1 ps), flat timing passes (hold +4.4 ps at FF). Resumed a fourth time: the planted faults of the layout and flat-timing checks caught; the lane's B0 again (same layout, new fast view), SIGNOFF PASS ``rxe_lane_b0`` and its B0 check; the store's B0 with a step run again in a new session: round 1's transition step routed clean from a new global route of every net, but round 2's input had 491 pins over 75 ps against 514; a window of 1,097 nets around the violations left 35; running in round 2 at landing. Resumed a fifth time (commit ab30ce6): the store's B0 with its touched nets routed among neighbours that keep their guides converged in four rounds (514, 24, 10, 0 data pins over 75 ps at SS; 48 cells added, 112 resized, none moved; 0 router violations; repair 3,791 s), to GDS and views, SIGNOFF PASS ``rxe_context_store_b0`` (setup +22.7 ps, hold +4.2 ps) and its B0 check; the top's B0 on those views converged too (285, 29, 3, 0; 186 hold buffers; repair 6,333 s on twelve threads) and passes flat timing on the B0 partitions (hold +1.3 ps at FF), but its database carries A0's partition abstracts (sign-off's macros item) and one pin stands at 75.3 to 75.8 ps
      - top +10.4 (sign-off, SS)
      - 0
      - top +7.1 (sign-off, FF)
