@@ -19,7 +19,7 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC; B0's copies come from `eco/b0/sdc.patch` | |
 | B0 ECO, lane | hold 10 ps, 75 ps on data nets, setup met, at most 3% added or resized and 2% moved, hold buffers at most 10% | SIGNOFF PASS `rxe_lane_b0` on run G3's lane (again on commit 60b69e5, the same layout): setup +89.4 ps, hold +3.3 ps, 0.18% of instances changed, 0.07% moved (sign-off); the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF); estimates | B0a, G3 |
 | B0 ECO, store | as for the lane | SIGNOFF PASS `rxe_context_store_b0` on run G3's store (commit ab30ce6): setup +22.7 ps, hold +4.2 ps, 0.80% of instances changed, 0.32% moved (sign-off); 514, 24, 10, then 0 data pins over 75 ps at SS in four rounds, 48 cells added and 112 resized, 0 moved by legalization, 0 router violations; the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF, hold buffers 7.41%); estimates. The earlier tries on this store (router violations in one spot, or a new global route of every net whose detours kept 486 to 491 pins over 75 ps) are in run G3's record | G3, X9 to X17 |
-| B0 ECO, top | as for the lane | run G3's build (commit ab30ce6, on the B0 partitions' views): 285, 29, 3, then 0 data pins over 75 ps at SS in four rounds, 217 cells added (186 hold buffers) and 156 resized, 1.15% of cells, 0 moved, 0 router violations (flow: setup +7.0 ps at SS, hold +7.0 ps at FF); flat timing of the B0 top on the B0 partitions passes (setup +8.0 ps at SS, hold +1.3 ps at FF, skew at most 54.5 ps); the project's B0 check misses one pin (`u_context_store/ctx_req_data[55]`, 75.3 ps at SS, 75.8 ps at FF); sign-off's `macros` item fails, since the top's database carries A0's partition abstracts; its other items judged by landing pass: miss | B0c, X18, G3 |
+| B0 ECO, top | as for the lane | run G3's build (commit ab30ce6, on the B0 partitions' views): 285, 29, 3, then 0 data pins over 75 ps at SS in four rounds, 217 cells added (186 hold buffers) and 156 resized, 1.15% of cells, 0 moved, 0 router violations (flow: setup +7.0 ps at SS, hold +7.0 ps at FF); flat timing of the B0 top on the B0 partitions passes (setup +8.0 ps at SS, hold +1.3 ps at FF, skew at most 54.5 ps); the project's B0 check misses one pin (`u_context_store/ctx_req_data[55]`, 75.3 ps at SS, 75.8 ps at FF); sign-off's `macros` item fails, since the top's database carries A0's partition abstracts, and `lvs` finds 14 shorts and 2 opens on the store's port nets, where the B0 store's pin shapes differ from A0's; its other items judged by landing pass (drc was running): miss | B0c, X18, G3 |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
 | max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 0 misses at SS, TT and FF in both modes (sign-off of run G3's fourth pass; third pass worst 98.6 ps at SS on `cfg_rdata[4]`; run F6: 6 pins at SS, worst 207 ps) | G3 |
 | hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%, top 5.29% (layout check of run G3's fourth pass) | F2, G3 |
@@ -61,7 +61,7 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The repair after routing routes only the nets whose pins changed, and the router keeps every other net's wires in its first iteration (run A1c: all 30,492 other nets the same), but its later iterations rip up neighbours of new violations: in run F6's repair 63 untouched nets were routed again, four of them clock nets. Holding the other wires (special nets in a scratch session, the changed wiring spliced back) is not written. A step costs 8 to 16 minutes at the top on twelve threads, since the router passes over the whole die.
 - The flow's stages before routing still judge and repair with SS and FF in one session and the SDC read before any parasitics (the port budgets' reference register then differs from sign-off's); the repair after routing judges as sign-off does (run J1). In the shift mode the flow's sessions leave 951 of the top's 3,770 registers without a scan_clk arrival (their clock gates' test enable is held at 1, which OpenSTA does not pass), so the reference register there still differs from sign-off's by about 2 ps; hold after routing is repaired to 3 ps in the func mode for it.
 - Run G3's first two top passes left transition misses (`scan_out[3]` at 149.3 ps, then the two reset inputs at 153.3 and 151.6 ps, laid on M2 under the store); both causes are fixed (a mend that keeps strong drivers and repeats long wires, commit 6570112; the reset pins beside the clock, commit defa5f0), and the third pass has none.
-- The top's B0 ECO is open. It converged in run G3's build (above), but `b0_start.tcl` starts from A0's top database, whose partition masters are A0's abstracts: the top's B0 was placed and routed against them, not against the B0 partitions' LEFs, which differ (sign-off's `macros` item: 25 differences for the lane, 41 for the store). The top's B0 start has to take the B0 partitions' masters before its ECO, and the ECO run again. One pin, `u_context_store/ctx_req_data[55]` (lane 0's output into the store, unbuffered), is at 75.3 ps at SS and 75.8 ps at FF in the project's B0 check, where the repair's last judging at SS read no miss (the difference not traced). Its sign-off run was still running at landing. Both stand in `signoff/pending`; the hand-off of the release run follows.
+- The top's B0 ECO is open. It converged in run G3's build (above), but `b0_start.tcl` starts from A0's top database, whose partition masters are A0's abstracts: the top's B0 was placed and routed against them, not against the B0 partitions' LEFs, which differ (sign-off's `macros` item: 25 differences for the lane, 41 for the store). The top's B0 start has to take the B0 partitions' masters before its ECO, and the ECO run again. One pin, `u_context_store/ctx_req_data[55]` (lane 0's output into the store, unbuffered), is at 75.3 ps at SS and 75.8 ps at FF in the project's B0 check, where the repair's last judging at SS read no miss (the difference not traced). Its sign-off run fails `lvs` too (14 shorts and 2 opens on the store's port nets, where the B0 store's pin shapes differ from A0's) and was still running `drc` at landing. Both stand in `signoff/pending`; the hand-off of the release run follows.
 - The B0 ECOs of the store and the top keep the untouched nets' guides while the router runs; A0's repair (`eco.tcl`) still takes them away, as A0 was built. The lane's B0 (signed off) was built that way too. The fallbacks of a failed touched step (a window of nets around the violations routed globally anew, then every net) have not been needed in a run since; the window, exercised on the store's first transition step, routed clean (run X19), and the new global route of every net routes clean but moves slews (run X9).
 - Run X1 showed that the flow's results do not depend on the thread count (the store on eight threads gave run G3's databases, views and layout bit for bit, in 4,821 s against 6,800 s). Running the store on eight threads is held back while run G3's build is in use, since it would change the store's signatures there.
 - The store's setup slack is +9.6 ps, on bank 6's read data to the response registers (run Q1): the far bank, the SRAM's clock 67 ps late behind its hold buffer, and seven repair buffers that detour on the last net. Not changed in this pass. Both partitions' hold (+6.3 and +5.9 ps at sign-off) is below the B0 stepping's 10 ps.
@@ -106,7 +106,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-Since commit fce36fc the lane's placement, targets and early checks run beside the function checks: a clean clone of that commit passed in 897 s (15 minutes) with one four-thread check running beside it, a clean clone of commit 60b69e5 in 1,249 s (21 minutes) beside a four-thread B0 run and a four-thread scratch routing, and a clean clone of commit 86a3f21 in 1,028 s (17 minutes) beside the top's twelve-thread B0 run. Before that, in sequence, a clean clone of commit 61d7e53 passed in 1,593 s (27 minutes) with nothing else running, commit dc0e4fd in 1,466 s; commit a1a8c4f passed in 2,049 s (34 minutes) beside the release run's top, two sign-off runs and a B0 run (load 9 to 12 on 15 cores); commit 89d4282 passed in 1,588 s on a lighter load; before coverage was added, 14 to 27 minutes. It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
+Since commit fce36fc the lane's placement, targets and early checks run beside the function checks: a clean clone of that commit passed in 897 s (15 minutes) with one four-thread check running beside it, a clean clone of commit 60b69e5 in 1,249 s (21 minutes) beside a four-thread B0 run and a four-thread scratch routing, a clean clone of commit 86a3f21 in 1,028 s (17 minutes) beside the top's twelve-thread B0 run, and a clean clone of commit 91c35c3 in 1,296 s (22 minutes) beside the top's twelve-thread B0 sign-off run. Before that, in sequence, a clean clone of commit 61d7e53 passed in 1,593 s (27 minutes) with nothing else running, commit dc0e4fd in 1,466 s; commit a1a8c4f passed in 2,049 s (34 minutes) beside the release run's top, two sign-off runs and a B0 run (load 9 to 12 on 15 cores); commit 89d4282 passed in 1,588 s on a lighter load; before coverage was added, 14 to 27 minutes. It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level.
 
 Other targets:
 
