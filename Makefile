@@ -51,8 +51,14 @@ partition_chains = $(if $(filter rxe_cluster,$(1)),$(foreach partition,$(PARTITI
 # run T4), so the top runs on TOP_THREADS, twelve of the machine's fifteen
 # cores, once the partitions are finished. Results repeat at a fixed thread
 # count, which every stage's signature records.
+# The store's stages run on STORE_THREADS beside the lane's four: its layout
+# on eight threads came out bit for bit as on four (run X1), in 4,821 s
+# against 6,800 s. Sign-off runs keep four threads at the partitions, since
+# they run beside the top's build.
 TOP_THREADS ?= 12
-level_threads = $(if $(filter rxe_cluster%,$(1)),$(TOP_THREADS),$(THREADS))
+STORE_THREADS ?= 8
+level_threads = $(if $(filter rxe_cluster%,$(1)),$(TOP_THREADS),$(if $(filter rxe_context_store%,$(1)),$(STORE_THREADS),$(THREADS)))
+signoff_threads = $(if $(filter rxe_cluster%,$(1)),$(TOP_THREADS),$(THREADS))
 stage_env = LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(call sdc_file,$(1)) THREADS=$(call level_threads,$(1))
 
 # After placement the top reads the partitions' routed views and streams their layouts.
@@ -421,7 +427,7 @@ signoff:
 
 signoff-%:
 	@mkdir -p $(BUILD)
-	signoff run signoff/$*.toml -j $(call level_threads,$*) $(if $(RECORD),--record) > $(BUILD)/signoff-$*.log 2>&1; \
+	signoff run signoff/$*.toml -j $(call signoff_threads,$*) $(if $(RECORD),--record) > $(BUILD)/signoff-$*.log 2>&1; \
 	  status=$$?; tail -n 1 $(BUILD)/signoff-$*.log; exit $$status
 
 # LAYOUT TARGETS
