@@ -148,11 +148,13 @@ exists only as a plan. Runs are named as in the run records.
      - A segment is steered to the lane whose slot holds its flow, and is
        staged behind it with the context kept. ``SEGMENT_DEPTH`` is 24, so
        a lane keeps waiting segments. The specification states the flow
-       interleaving that the source must supply for full rate, and the
-       workload runs at that limit. A burst of one flow can still fill
-       every chunk, which is the source's side of the rule.
-     - Workload run at the interleaving limit, 25.600 Gb/s; nine heavy
-       flows 3.19 and one flow 0.46 bytes a cycle, run B1.
+       interleaving and the match density that the source must keep for
+       full rate, and the workload of 64 flows runs at full rate. The order
+       of this row has too few flows and scans 2.89 to 2.97 bytes a cycle.
+       A burst of one flow can still fill every chunk, which is the
+       source's side of the rule.
+     - Workload run over 64 flows, 25.600 Gb/s; nine heavy flows 3.19 and
+       one flow 0.46 bytes a cycle, run B1.
    * - C2
      - At power-up both resets are low, the divider is held, and ctl_clk has
        no edges. Released with the control reset first, the control reset

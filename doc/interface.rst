@@ -262,7 +262,7 @@ Registers
    * - 0x014
      - ERROR_COUNT
      - RO
-     - 0 at core reset
+     - 0 at core reset only
      - 15:0 corrected errors; 31:16 double errors
    * - 0x018
      - ACCESS_ADDR
@@ -302,8 +302,10 @@ Registers
    * - 0x034
      - SCAN_BYTES
      - RO
-     - 0 at core reset
+     - 0 at core reset only
      - bytes scanned by all lanes since the last core reset, wrapping
+
+Bits outside the listed fields read as zero, and writes to them are ignored.
 
 STATUS
 ~~~~~~
@@ -311,7 +313,8 @@ STATUS
 IDLE is set when the cluster is idle: no segment partly received, waiting,
 staged, scanning or saving, no beat or stage command in flight to a lane, no
 restore or save outstanding, and every lane's ``tbl_busy`` low. Queued match
-words do not count. INIT_DONE is set once the store has initialized every
+words do not count. IDLE is clear while the core is in reset, and set during
+the initialization. INIT_DONE is set once the store has initialized every
 context after the last core reset. CORE_RESET is set while the core is in
 reset or initializing, so after a control reset STATUS reads the core's
 state rather than zero. ACCESS_BUSY is set while an access is in progress.
@@ -321,6 +324,9 @@ is answered, a read of STATUS never returns ACCESS_BUSY set.
 SCAN_BYTES counts every byte that a lane's step unit consumes, and is read
 without stopping the scan. Two reads a known number of core cycles apart give
 the scan rate.
+
+A read of STATUS, ERROR_COUNT or SCAN_BYTES shows the core's state of up to
+8 core cycles before its handshake.
 
 Interrupts
 ~~~~~~~~~~
@@ -348,7 +354,7 @@ ACCESS_ADDR selects the resource:
    * - 0
      - class table of lane LANE
      - byte, 7:0 (10:8 ignored)
-     - class in 3:0
+     - class in 3:0 (63:4 ignored on a write, zero on a read)
    * - 1
      - transition memory of lane LANE
      - bank in 9:8, row in 7:0 (10 ignored)
@@ -362,13 +368,13 @@ ACCESS_ADDR selects the resource:
      -
      -
 
-Writing ACCESS_COMMAND starts an access: READ (bit 0) or WRITE (bit 1). A
-context write encodes the data and XORs FLIP_HI and FLIP_LO into the code word,
-so errors can be injected at any of the 64 positions. A read leaves the data in
-ACCESS_DATA_HI and ACCESS_DATA_LO, and, for a context, the code status (0
-clean, 1 corrected, 2 double error) in ACCESS_RESULT. A class read fills
-ACCESS_DATA with the class zero-extended. ACCESS_RESULT changes only on a
-context read.
+Writing ACCESS_COMMAND starts an access: READ (bit 0) or WRITE (bit 1). Bits
+7:2 are ignored. A context write encodes the data and XORs FLIP_HI and
+FLIP_LO into the code word, so errors can be injected at any of the 64
+positions. A read leaves the data in ACCESS_DATA_HI and ACCESS_DATA_LO, and,
+for a context, the code status (0 clean, 1 corrected, 2 double error) in
+ACCESS_RESULT. A class read fills ACCESS_DATA with the class zero-extended.
+ACCESS_RESULT changes only on a context read.
 
 The write response to ACCESS_COMMAND comes when the access is done, and is
 OKAY. It is SLVERR, and nothing is read or written, when any of these holds:
@@ -463,7 +469,9 @@ Ingress, scheduling and match link
        and to the lane with the most free chunks when none has
    * - a new segment with several lanes at the most free chunks
      - the first of them counting from the round-robin pointer, which then
-       moves to the lane after the one chosen
+       moves to the lane after the one chosen. The pointer moves only on a
+       choice by free chunks (not on one by the flow's lane), and a core
+       reset sets it to lane 0
    * - several waiting segments that may be staged to one slot
      - the oldest is staged. A lane takes one stage command a cycle. A
        segment that may go to either slot goes to A, unless A scans and B
@@ -477,6 +485,9 @@ Ingress, scheduling and match link
        order, and the order between lanes, even for one flow, is free
    * - an ingress beat during core reset
      - not taken, since ``in_tready`` is low
+   * - a word offered on the match link in the cycle in which the core
+       enters reset
+     - it can still be taken. ``match_valid`` is low from the next cycle
    * - RUN cleared in mid-segment
      - the open segment is received to its end and scanned, then the ingress
        stops
@@ -515,4 +526,5 @@ Registers and access
    * - a read of ERROR_COUNT while the counts change
      - both halves come from the same core cycle
    * - a read of SCAN_BYTES while the lanes scan
-     - the count at that ctl_clk edge, and the scan does not stop
+     - the scan does not stop, and the count lags the core as given under
+       STATUS

@@ -220,11 +220,12 @@ set, ``in_tuser[12]`` marks the first segment of a flow (the new-flow bit), and
 other beats ``in_tuser[13]`` is clear and bits 12:0 are ignored.
 
 The dispatcher takes the flow, label and new-flow bit from the first beat, and
-the length from the beat count and the ``in_tkeep`` of the last beat. A beat
-with ``in_tuser[13]`` set while a segment is open discards the open segment and
-starts a new one. A fifth beat without ``in_tlast`` is dropped, and so is
-every later beat of that packet. These are source errors, and the cluster only
-keeps itself consistent.
+the length from the beat count and the ``in_tkeep`` of the last beat. A last
+beat with ``in_tkeep`` all zero adds no byte. A beat with ``in_tuser[13]``
+set while a segment is open discards the open segment and starts a new one. A
+fifth beat without ``in_tlast`` is dropped, and so is every later beat of
+that packet. These are source errors, and the cluster only keeps itself
+consistent.
 
 Segment buffer
 ~~~~~~~~~~~~~~
@@ -353,8 +354,8 @@ the cluster 4 bytes a cycle, 25.6 Gb/s at 800 MHz. That is the peak, so the
 rated rate allows no idle slot cycle. One flow alone is scanned at 0.5 byte a
 cycle at most, since its bytes are sequential. A single flow that fills every
 chunk still moves to another lane whenever its lane is full, and each move
-costs a save and a restore of about 20 cycles, so it scans at about 0.46 byte
-a cycle.
+costs a save and a restore of about 30 cycles. It therefore scans at about
+0.46 byte a cycle with 32-byte segments, and at less with shorter ones.
 
 A slot switches segments without a bubble when the next segment is staged and
 its context present before the current one ends. After a segment of ``b``
@@ -374,12 +375,15 @@ part of the range is 20 and 24, and the shortest full-rate segment is 8
 bytes.
 
 Full rate also needs the source to interleave flows. A segment can be staged
-only when its flow is not active in another slot, so the source must send no
-segment of a flow that still has a segment in the cluster, except right behind
-it (which the dispatcher steers to the same lane, where it is kept). With
-``SEGMENT_DEPTH`` 24 the cluster holds 24 segments, so a source that sends
-at least 24 other segments between two segments of one flow meets this. The
-sustained workload does so over 64 flows.
+only when its flow is not active in another slot, and a flow stays active
+until its save is acknowledged, which comes after its chunk is already free.
+A source that sends at least 47 other segments between two segments of one
+flow meets this, for segments of 8 to 32 bytes. The count is this high
+because a flow of long segments among short ones carries more than its share
+of the bytes, and one flow is scanned at 0.5 byte a cycle at most. The
+sustained workload spreads its segments over 64 flows and runs at full rate.
+Full rate also needs no more than one match for every ten bytes, since the
+link carries one word a cycle.
 
 Context store
 -------------
@@ -746,7 +750,8 @@ paths to these pins are timed over a whole ctl_clk cycle.
   the source may be in mid-segment. Accesses to core resources while the core
   is in reset or initializing get SLVERR, and so does an access that was in
   progress when the core reset came. A late response to it is ignored.
-- A control reset alone returns every register to its reset value. RUN falls,
+- A control reset alone returns every register to its reset value.
+  ERROR_COUNT and SCAN_BYTES are core counts and keep their values. RUN falls,
   so the dispatcher accepts no new segment. A segment already started is
   received to its end, and segments already accepted finish and deliver
   their matches. The AXI4-Lite port accepts nothing while the reset is
