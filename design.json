@@ -74,7 +74,8 @@
       "+test=rules",
       "+test=config",
       "+test=backpressure",
-      "+test=stress"
+      "+test=stress",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/spec.rst",

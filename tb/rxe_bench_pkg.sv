@@ -1008,6 +1008,57 @@ class rxe_bench;
     core_reset_window = 1'b0;
   endtask
 
+  // Pulls the core reset pin low for a single core_clk edge. The core is then in reset for one cycle
+  // only, and the ingress and match link must still stay quiet until the store has initialized.
+  task core_reset_single_cycle();
+    int ready_cycles;
+    int ready_first;
+    int ready_last;
+    int valid_cycles;
+    int valid_first;
+    int valid_last;
+    vif.core_rst_n = 1'b0;
+    core_resets++;
+    core_reset_window = 1'b1;
+    @(negedge vif.core_clk);
+    vif.core_rst_n = 1'b1;
+    repeat (2) @(negedge vif.core_clk);
+
+    // The pin rose in cycle 1, so the core leaves reset in cycle 4 and the store initializes for 256
+    // cycles. A word offered in cycle 3, as the core enters reset, may still be taken, so the scoreboard
+    // drops the matches in flight at the next edge, between two monitor samples.
+    ready_cycles = 0;
+    valid_cycles = 0;
+    for (int i = 3; i <= 1 + 3 + 256; i++) begin
+      if (vif.in_tready !== 1'b0) begin
+        if (ready_cycles == 0)
+          ready_first = i;
+        ready_last = i;
+        ready_cycles++;
+      end
+      if (i > 3 && vif.match_valid !== 1'b0) begin
+        if (valid_cycles == 0)
+          valid_first = i;
+        valid_last = i;
+        valid_cycles++;
+      end
+      @(posedge vif.core_clk);
+      if (i == 3) begin
+        sb.make_optional();
+        sb.clear_optional();
+        model.reset_contexts();
+      end
+      @(negedge vif.core_clk);
+    end
+    if (ready_cycles > 0)
+      fail($sformatf("in_tready high in %0d cycles between cycles %0d and %0d after a one-cycle core reset pulse",
+                     ready_cycles, ready_first, ready_last));
+    if (valid_cycles > 0)
+      fail($sformatf("match_valid high in %0d cycles between cycles %0d and %0d after a one-cycle core reset pulse",
+                     valid_cycles, valid_first, valid_last));
+    core_reset_window = 1'b0;
+  endtask
+
   task core_reset_in_traffic();
     int flows [$];
     distinct_flows(flows, 40);
@@ -1737,6 +1788,97 @@ class rxe_bench;
     reg_expect(REG_STATUS, 32'h3, 32'hf);
   endtask
 
+  // TEST: ONE-CYCLE CORE RESET
+  // a segment of 32 bytes on each new flow
+  task new_flow_segments(input int flows [$], ref int keys [$]);
+    keys.delete();
+    foreach (flows[i]) begin
+      rxe_segment segment;
+      segment = make_segment(flows[i], 1'b1, 32);
+      keys.push_back(rxe_scoreboard::key(segment.flow, segment.label));
+      tx_queue.push_back(segment);
+    end
+  endtask
+
+  function void expect_all_lanes(input int keys [$], input string when);
+    bit lanes [4];
+    foreach (keys[i])
+      if (segment_lane.exists(keys[i]))
+        lanes[segment_lane[keys[i]]] = 1'b1;
+    foreach (lanes[l])
+      if (!lanes[l])
+        fail($sformatf("bench: no match of lane %0d %s", l, when));
+  endfunction
+
+  // Stalls the match link until every lane's queue is full, opens it, and pulses the core reset while
+  // the four lanes stream. With background flows the source keeps offering segments through the pulse.
+  task pulse_while_streaming(input int flows [$], input int background [$]);
+    int keys [$];
+    match_ready_percent = 0;
+    new_flow_segments(flows, keys);
+    if (background.size() > 0) begin
+      generator_on = 1'b1;
+      fork
+        spaced_traffic(background, 24, 1, 32, -1);
+      join_none
+    end
+    repeat (200) @(negedge vif.core_clk);
+    match_ready_percent = 100;
+    repeat (rng.range(8, 47)) @(negedge vif.core_clk);
+    note($sformatf("one-cycle core reset with the match link streaming, in_tvalid %b in_tready %b", vif.in_tvalid,
+                   vif.in_tready));
+    core_reset_single_cycle();
+    expect_all_lanes(keys, "streamed before the core reset");
+    wait_init_done();
+  endtask
+
+  // more than four matches queued in every lane, then the link at half rate
+  task queued_matches(input int flows [$]);
+    int keys [$];
+    match_ready_percent = 0;
+    new_flow_segments(flows, keys);
+    repeat (300) @(negedge vif.core_clk);
+    match_ready_percent = 50;
+    drain(20000);
+    match_ready_percent = 100;
+    expect_all_lanes(keys, "after the stall");
+  endtask
+
+  task test_reset_pulse();
+    int flows [$];
+    int background [$];
+    int none [$];
+    context_t saved;
+    string reason;
+    every_byte_rules(model);
+    if (!model.check_table(reason))
+      fail($sformatf("reference model refused the every-byte rules: %s", reason));
+    start_up(1'b0);
+    load_tables(rng.range(0, 3));
+    distinct_flows(flows, 73);
+    background = flows[0:39];
+
+    // a context that the pulse must clear
+    saved = context_t'({rng.next(), rng.next()});
+    saved.reserved = '0;
+    context_write(flows[72], saved, 64'h0);
+    set_run(1'b1);
+
+    // idle source
+    pulse_while_streaming(flows[40:47], none);
+    queued_matches(flows[48:55]);
+    set_run(1'b0);
+    context_check(flows[72]);
+    set_run(1'b1);
+
+    // busy source
+    pulse_while_streaming(flows[56:63], background);
+    repeat (400) @(negedge vif.core_clk);
+    generator_on = 1'b0;
+    drain(20000);
+    queued_matches(flows[64:71]);
+  endtask
+
   // LANE TABLES, LANE CHOICE AND CONTEXTS
   // a segment of rule bytes that ends with the marker, so its last match shows when it was scanned
   function rxe_segment marked_segment(int flow, logic new_flow, int length);
@@ -2117,6 +2259,7 @@ class rxe_bench;
       "config": test_config();
       "backpressure": test_backpressure();
       "stress": test_stress();
+      "reset_pulse": test_reset_pulse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (sb.outstanding != 0)

@@ -263,6 +263,19 @@ package rxe_rule_cases_pkg;
     end
   endfunction
 
+  // Every byte matches in state 0, with a tag for each class, so every offset of a segment gives one
+  // match word and a word from the wrong byte carries the wrong tag.
+  localparam logic [15:0] BYTE_TAG = 16'h6200;
+
+  function automatic void every_byte_rules(rxe_model model);
+    foreach (model.class_table[b])
+      model.class_table[b] = 4'(b % CLASSES);
+    foreach (model.records[s, c])
+      model.records[s][c] = make_record(s, s, 0, 0, COUNTER_MAX, 8'h00, 0);
+    for (int c = 0; c < CLASSES; c++)
+      model.records[0][c] = make_record(0, 0, 0, 0, COUNTER_MAX, 8'h00, BYTE_TAG | 16'(c));
+  endfunction
+
   // Class of a byte outside the rules in one lane: lanes differ, and so do the groups of 16 bytes
   // at one row, so a write that reaches another lane or another group leaves a wrong class behind.
   function automatic logic [3:0] lane_class(rxe_model model, int lane, int value);
