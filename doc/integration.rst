@@ -290,10 +290,16 @@ Reset and power-up
 
 Both resets are asynchronous and active low. Each is synchronized to
 core_clk, for assertion and release alike, by two ``rxe_sync_cell`` stages
-and then distributed as a registered synchronous reset. The core domain
-enters reset 3 core cycles after ``core_rst_n`` falls and leaves it 3 cycles
-after it rises. ``in_tready`` falls in the same cycle as the dispatcher
-enters reset.
+and then distributed as a registered synchronous reset. A low level on
+either pin that the synchronizer samples, however short, gives a whole
+reset. The top's logic and each partition register the core reset once
+after the synchronizer (the partitions at their ``core_reset`` port), so the
+dispatcher, scheduler, merge, access bridge, lanes and store all enter reset
+3 core cycles after ``core_rst_n`` falls and leave it 3 cycles after it
+rises, at the same edge. ``in_tready`` is low from the cycle in which the
+core enters reset, and the first cycle in which it can be high again is 263
+core cycles after the rise, once the store has initialized. The control
+reset is held for at least 5 core cycles however short ``ctl_rst_n`` is low.
 
 The divider's enable flop has no reset of its own. It is held at 0 only while
 both synchronized resets are asserted, so power-up must start in a joint
@@ -634,6 +640,6 @@ Known limits and open items
   extracts the whole block flat, but the partitions' own views do not see
   that coupling.
 - Power-up needs both resets asserted together (see `Reset and power-up`_).
-- One flow sending back to back scans at about 0.46 byte a cycle with 32-byte
+- One flow sending back to back scans at about 0.475 byte a cycle with 32-byte
   segments, and at less with shorter ones, because a single flow that fills
   every chunk must change lanes.

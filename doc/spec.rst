@@ -354,8 +354,8 @@ the cluster 4 bytes a cycle, 25.6 Gb/s at 800 MHz. That is the peak, so the
 rated rate allows no idle slot cycle. One flow alone is scanned at 0.5 byte a
 cycle at most, since its bytes are sequential. A single flow that fills every
 chunk still moves to another lane whenever its lane is full, and each move
-costs a save and a restore of about 30 cycles. It therefore scans at about
-0.46 byte a cycle with 32-byte segments, and at less with shorter ones.
+costs a save and a restore of about 20 cycles. It therefore scans at about
+0.475 byte a cycle with 32-byte segments, and at less with shorter ones.
 
 A slot switches segments without a bubble when the next segment is staged and
 its context present before the current one ends. After a segment of ``b``
@@ -721,11 +721,20 @@ Resets
 ``core_rst_n`` and ``ctl_rst_n`` are asynchronous and active low. Both are
 synchronized to core_clk, assertion and release alike, by two
 ``rxe_sync_cell`` stages, and then distributed as registered synchronous
-resets. The core domain enters reset 3 core cycles after its pin falls, and
-leaves it 3 cycles after the pin rises. ``in_tready`` is driven low in the
-same cycle in which the dispatcher enters reset, so no beat is taken while
-the logic behind the port is in reset. Beats accepted before that are
-discarded by the reset.
+resets. A low level on either pin that the first stage samples, however
+short, gives a whole reset.
+
+The core reset is registered once after the synchronizer: in the top for the
+dispatcher, scheduler, merge and access bridge, and at each partition's
+``core_reset`` port for the lanes and the store. Every level therefore enters
+reset at the same edge, 3 core cycles after ``core_rst_n`` falls, and leaves
+it at the same edge, 3 cycles after the pin rises. A pin that one edge
+samples low gives one cycle of reset at every level. ``in_tready`` is low
+from the cycle in which the core enters reset, so no beat is taken while the
+logic behind the port is in reset. Beats accepted before that are discarded
+by the reset. The store's initialization then keeps ``in_tready`` low, and
+the first cycle in which it can be high is 263 core cycles after the pin
+rises.
 
 The divider's enable flop is held at 0 while both synchronized resets are
 asserted, and toggles freely otherwise. It has no other reset, so power-up
@@ -734,7 +743,8 @@ phase through either reset alone, and ctl_clk stops only in a joint reset.
 The control domain takes its reset from a core_clk register, which is
 released 4 core cycles after the divider starts, so the register block sees
 at least two ctl_clk edges in reset even when a joint reset ends with the
-control reset. A control reset alone therefore ends, as seen at the
+control reset. The same count holds that register for at least 5 core cycles
+after a ``ctl_rst_n`` low that one edge samples. A control reset alone therefore ends, as seen at the
 AXI4-Lite port, 9 to 10 core cycles after ``ctl_rst_n`` rises, and a
 transfer held valid through it is taken at most 14 core cycles after the rise. While the control reset is asserted, the AXI4-Lite ready and
 valid outputs are forced low from the core side, so they are known even
@@ -780,7 +790,8 @@ DFT
 ---
 
 Every flop is on a scan chain except the two stages of each ``rxe_sync_cell``.
-The registered reset flops after them are on the chains. Scan flops are
+The registered reset flops after them, the top's and each partition's own at
+its ``core_reset`` port, are on the chains. Scan flops are
 ``SDFHx*`` cells swapped in by our own odb script after the floorplan, and the
 chains are stitched by placement after global placement. Each partition has two
 chains, balanced within 10%. The top's ``scan_in[9:0]`` and ``scan_out[9:0]``

@@ -84,9 +84,10 @@ module rxe_dispatcher
 
   // Ready is decided a cycle ahead and without the pin's valid, so it keeps
   // enough free chunks for the beat in the input register, a first beat at
-  // the pins now, and a first beat in the next cycle.
+  // the pins now, and a first beat in the next cycle. It stays low in the
+  // reset cycle too, whose core_initialized is the one from before the reset.
   always_ff @(posedge core_clk) begin
-    if (core_reset_next) begin
+    if (core_reset_next | core_reset) begin
       ready <= 1'b0;
     end else begin
       ready <= core_initialized & (pin_open_next | (run & (pin_new_segment ? chunks_for_two : chunks_for_one)));

@@ -35,12 +35,16 @@ module rxe_reset_sync
   );
 
   // CORE RESET DISTRIBUTION
+  // Each partition registers its core_reset port once, as core_reset is
+  // registered here, so the top, the lanes and the store enter and leave reset
+  // at the same edge, even for a low level on the pin that only one edge
+  // samples.
   assign core_reset_next = ~core_rst_n_sync;
+  assign core_reset_lane = {LANES{core_reset_next}};
+  assign core_reset_store = core_reset_next;
 
   always_ff @(posedge core_clk) begin
-    core_reset <= ~core_rst_n_sync;
-    core_reset_lane <= {LANES{~core_rst_n_sync}};
-    core_reset_store <= ~core_rst_n_sync;
+    core_reset <= core_reset_next;
   end
 
   // CONTROL RESET

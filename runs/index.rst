@@ -69,6 +69,16 @@ placement. The records below the table give the cause and fix of each.
      -
      -
      - :doc:`b1_bench`
+   * - B2
+     - rxe_cluster
+     - sign-off bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`b2_reset_pulse`
    * - V1
      - every level
      - own checks
