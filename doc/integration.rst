@@ -640,6 +640,6 @@ Known limits and open items
   extracts the whole block flat, but the partitions' own views do not see
   that coupling.
 - Power-up needs both resets asserted together (see `Reset and power-up`_).
-- One flow sending back to back scans at about 0.475 byte a cycle with 32-byte
+- One flow sending back to back scans at about 0.46 byte a cycle with 32-byte
   segments, and at less with shorter ones, because a single flow that fills
   every chunk must change lanes.

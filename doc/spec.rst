@@ -354,8 +354,8 @@ the cluster 4 bytes a cycle, 25.6 Gb/s at 800 MHz. That is the peak, so the
 rated rate allows no idle slot cycle. One flow alone is scanned at 0.5 byte a
 cycle at most, since its bytes are sequential. A single flow that fills every
 chunk still moves to another lane whenever its lane is full, and each move
-costs a save and a restore of about 20 cycles. It therefore scans at about
-0.475 byte a cycle with 32-byte segments, and at less with shorter ones.
+costs a save and a restore of about 30 cycles. It therefore scans at about
+0.46 byte a cycle with 32-byte segments, and at less with shorter ones.
 
 A slot switches segments without a bubble when the next segment is staged and
 its context present before the current one ends. After a segment of ``b``
@@ -378,12 +378,14 @@ Full rate also needs the source to interleave flows. A segment can be staged
 only when its flow is not active in another slot, and a flow stays active
 until its save is acknowledged, which comes after its chunk is already free.
 A source that sends at least 47 other segments between two segments of one
-flow meets this, for segments of 8 to 32 bytes. The count is this high
+flow meets this, for segments of 8 to 32 bytes, to within one idle slot cycle
+in 10,000. The count is this high
 because a flow of long segments among short ones carries more than its share
 of the bytes, and one flow is scanned at 0.5 byte a cycle at most. The
 sustained workload spreads its segments over 64 flows and runs at full rate.
-Full rate also needs no more than one match for every ten bytes, since the
-link carries one word a cycle.
+Full rate also needs no more than one match for every ten bytes of each
+segment, since the link carries one word a cycle. Matches bunched in a few
+segments hold the link back even at a lower average.
 
 Context store
 -------------

@@ -64,28 +64,62 @@ short simulation of ``rxe_reset_sync`` alone.
    * - first cycle with ``in_tready`` high after the pin rises
      - 264
      - 263
-   * - one flow back to back, 32-byte segments (1,200-cycle window of the bench)
+   * - one flow back to back, 32-byte segments (the bench's 1,200-cycle window)
      - 0.459 byte a cycle
      - 0.475
-   * - the same over 24,000 cycles
-     - 0.464
-     - 0.475
-   * - one flow at 24, 16 and 8 bytes (24,000 cycles)
-     - not measured here
-     - 0.468, 0.453, 0.414
-   * - nine heavy flows (bench)
+   * - nine heavy flows (the bench's 2,000-cycle window)
      - 3.192
      - 3.232
 
-The one-flow rate rose with the fix. Its only change in timing is that the
-partitions leave reset one cycle earlier against the top, which shifts the
-lanes' slot phase by one cycle against the top's logic. A move of one flow
-between lanes now costs about 20 cycles instead of about 30 (the rates at
-every segment length fit a fixed cost for each move after one lane's six
-chunks). How the phase reaches the save and restore hand-offs was not
-traced. The longer windows and the other
-segment lengths come from a copy of the bench with a longer window and a
-length argument, which was not committed.
+The bench's rate figures moved, but the throughput did not. Where the rate is
+below full, it depends on whether traffic starts in an odd or an even core
+cycle after the RUN write, and the fix moves the partitions' release by one
+cycle, so the two readings swap between the old and the new RTL. A probe copy
+of the bench (not committed) measured both start cycles on both RTLs over
+40,000 cycles after a 5,000-cycle warm-up, with the source never idle and one
+match a segment:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - old, start +0
+     - old, start +1
+     - new, start +0
+     - new, start +1
+   * - one flow, 32 bytes
+     - 0.4637
+     - 0.4637
+     - 0.4637
+     - 0.4637
+   * - one flow, 8 bytes
+     - 0.3807
+     - 0.4140
+     - 0.4140
+     - 0.3807
+   * - 29 flows, flow 0 at 32 bytes, the rest 8
+     - 3.2623
+     - 4.0000
+     - 4.0000
+     - 3.2623
+   * - 48 and 64 flows, every length mix
+     - 4.0000
+     - 4.0000
+     - 4.0000
+     - 4.0000
+   * - 64 flows, 0.498 match a byte
+     - 2.0095
+     - 2.0090
+     - 2.0090
+     - 2.0095
+
+Sustained over 200,000 cycles one flow at 32 bytes scans 0.4637 byte a
+cycle on both RTLs. The same probe found the specification's full-rate
+conditions loose in two places, now stated there: with at least 47 other
+segments a few slot cycles still go idle (3 to 33 in 400,000 cycles with one
+segment in five of 32 bytes), and matches bunched in a few segments hold the
+link back at a lower average density (10% of segments made only of matches,
+0.099 match a byte overall: 3.9651 bytes a cycle).
 
 Not covered by the new run: a register access cut by a one-edge reset,
 SCAN_BYTES and interrupts across it, and how soon ``in_tready`` rises after

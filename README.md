@@ -76,7 +76,7 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The partitions' transition mend (port nets, `mend.tcl`) and the B0 rules of the partitions still take BUFx12f for the strongest buffer and would swap a stronger one down; only the top's rules keep it (commit 6570112, after run G3's `scan_out[3]`). No partition net met it in runs G2 and G3.
 - The B0 stage has run on run F4's lane and store (runs B0a, B0b) and on run G3's lane and store (both SIGNOFF PASS); the top's B0 ECO was running at landing (above), and the B0 sign-off run of the top and `make handoff` of the release run are not reached. `make handoff` of A0 was run on run F6's build outside the repository (every product written and read back).
 - The B0 repair aims data nets at 75 ps through a data-path limit in its own constraint copies; sign-off applies such a limit to the clock tree's first pins too, so the B0 sign-off copies keep 100 ps and the project's B0 check judges 75 ps on data pins.
-- Full rate needs the source to send at least 47 other segments between two segments of one flow (for segments of 8 to 32 bytes) and no more than one match for every ten bytes. One flow sending back to back scans at about 0.475 byte a cycle with 32-byte segments, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
+- Full rate needs the source to send at least 47 other segments between two segments of one flow (for segments of 8 to 32 bytes) and no more than one match for every ten bytes of each segment. One flow sending back to back scans at about 0.46 byte a cycle with 32-byte segments, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
 - Two scheduler faults planted in a scratch copy are caught by the protocol models but by no bench run, because the design never produces the timing that exposes them (see run B1).
 - Icarus 13 cannot read the RTL as written (variable indices on packed arrays), so the four-state simulation reads it as Yosys elaborates it.
