@@ -230,6 +230,25 @@ b0_top_rules = $(if $(filter rxe_cluster,$(1)),eco/b0/rxe_cluster_rules.tcl $(SC
   $(if $(filter rxe_context_store,$(1)),eco/b0/rxe_context_store_rules.tcl) \
   $(if $(filter rxe_cluster rxe_context_store,$(1)),eco/b0/new_route.tcl $(BUILD)/$(1)/reports/place_timing.txt)
 
+# The top's start takes the B0 partitions' masters (b0_start.tcl), and the
+# router's checker reads A0's layout and the swapped one, each in a session
+# of its own (b0_drc.tcl); the nets at changed pins and new markers are routed
+# again (b0_reroute.tcl), and the result may hold no marker that A0 had not.
+b0_start_rules = $(if $(filter rxe_cluster,$(1)),$(SCRIPTS)/corners.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/checker.tcl $(SCRIPTS)/b0_drc.tcl \
+  $(SCRIPTS)/b0_reroute.tcl eco/b0/new_route.tcl)
+define b0_partition_masters
+@$(RUN) $(B0)/$(1)/logs/5_1_start_drc_a0.log env $(call b0_env,$(1)) B0_DRC_DB=$(BUILD)/$(1)/6_final.odb \
+	  B0_DRC_REPORT=$(B0)/$(1)/reports/b0_start_drc_a0.rpt openroad -no_init -no_splash -exit $(SCRIPTS)/b0_drc.tcl
+	@$(RUN) $(B0)/$(1)/logs/5_1_start_drc_b0.log env $(call b0_env,$(1)) B0_DRC_DB=$(B0)/$(1)/5_1_swapped.odb \
+	  B0_DRC_REPORT=$(B0)/$(1)/reports/b0_start_drc_b0.rpt openroad -no_init -no_splash -exit $(SCRIPTS)/b0_drc.tcl
+	@$(RUN) $(B0)/$(1)/logs/5_1_start_reroute.log env $(call b0_env,$(1)) B0_START_SPEF=$(BUILD)/$(1)/6_final.spef \
+	  B0_DRC_BASE=$(B0)/$(1)/reports/b0_start_drc_a0.rpt B0_DRC_SWAPPED=$(B0)/$(1)/reports/b0_start_drc_b0.rpt \
+	  B0_ROUTE_RULES=eco/b0/new_route.tcl openroad -no_init -no_splash -exit $(SCRIPTS)/b0_reroute.tcl
+	@$(RUN) $(B0)/$(1)/logs/5_1_start_drc.log env $(call b0_env,$(1)) B0_DRC_DB=$(B0)/$(1)/5_2_route.odb \
+	  B0_DRC_REPORT=$(B0)/$(1)/reports/b0_start_drc_final.rpt B0_DRC_BASE=$(B0)/$(1)/reports/b0_start_drc_a0.rpt \
+	  openroad -no_init -no_splash -exit $(SCRIPTS)/b0_drc.tcl
+endef
+
 # The B0 constraints are made again on every run and replaced only where their content changes.
 $(B0_SDC)/.made: FORCE
 	@bash $(SCRIPTS)/b0_sdc.sh $(B0_SDC)
@@ -241,7 +260,7 @@ $(foreach level,$(LEVELS),$(call b0_sdc_files,$(level)) $(call b0_repair_sdc_fil
 define b0_rules
 $(B0)/$(1)/sig/start.sig: FORCE $(call b0_routed_views,$(1))
 	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/b0_start.tcl $(call odb_scripts,$(1)) \
-	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(call b0_view_files,$(1))
+	  $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef $(call b0_view_files,$(1)) $(call b0_start_rules,$(1))
 
 $(B0)/$(1)/sig/repair.sig: FORCE $(call b0_routed_views,$(1)) $(B0_SDC)/.made
 	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(call b0_repair,$(1)) $(SCRIPTS)/repair.sh $(SCRIPTS)/repair.tcl $(SCRIPTS)/repair_report.tcl \
@@ -261,6 +280,7 @@ $(B0)/$(1)/sig/views.sig: FORCE $(B0_SDC)/.made
 $(B0)/$(1)/5_2_route.odb: $(BUILD)/$(1)/6_final.odb $(B0)/$(1)/sig/start.sig
 	@$(RUN) $(B0)/$(1)/logs/5_1_start.log env $(call b0_env,$(1)) B0_START=$(BUILD)/$(1)/6_final.odb B0_START_SPEF=$(BUILD)/$(1)/6_final.spef \
 	  openroad -no_init -no_splash -exit $(SCRIPTS)/b0_start.tcl
+	$(if $(filter rxe_cluster,$(1)),$(call b0_partition_masters,$(1)))
 
 $(B0)/$(1)/5_3_repair.odb: $(B0)/$(1)/5_2_route.odb $(B0)/$(1)/sig/repair.sig
 	@$(RUN) $(B0)/$(1)/logs/5_3_repair.log env $(call b0_repair_env,$(1)) $(call b0_repair,$(1)) $(SCRIPTS)/repair.sh
