@@ -530,6 +530,16 @@ placement. The records below the table give the cause and fix of each.
      - 0 (router, B0)
      - not read
      - :doc:`b0c_top_eco_trials`
+   * - X20
+     - rxe_lane
+     - scratch, four threads: the B0 top's new start on run G4's routed lane, its SRAM master standing in for a partition (one pin deeper, one M5 box): 1 new checker marker, 5 nets routed again (11, 3, 0 violations), no new marker after; a strip across the macro stopped at 4 violations
+     - not read
+     - not read
+     - not run
+     - not run
+     - 0 (router)
+     - not read
+     - :doc:`x20_b0_start_masters`
 
 Closing table: the top's misses of run F5 by class
 ==================================================
