@@ -110,7 +110,7 @@ set level_channel_adjustment 0.60
 # the abstracts of run T4 it ended clean after five (9,485, 1,597, 1,041, 88,
 # 0 violations), where run T3's first two left 29,419 and 16,188.
 set level_route_iterations 64
-# Two repair rounds after detailed routing, as at the partitions. A round
+# Repair rounds after detailed routing, as at the partitions. A round
 # judges one corner a session and routes only the nets whose pins changed
 # (eco.tcl); the detailed router keeps every other net's wires, but it still
 # passes over the whole die. With the partitions' abstracts as in run F5 a
@@ -118,7 +118,14 @@ set level_route_iterations 64
 # their filled layers covered (coarsen.tcl), 95 nets of a hold and
 # transition repair on run F5's routed database routed in 26 minutes on
 # eight threads, and every other net kept its wires.
-set level_repair_rounds 2
+# A third round serves the long single-load nets, which the mend repeats
+# once a round: in run G4 the output ports cfg_bvalid and cfg_rdata[4] ran
+# 145 um from the register block to the bottom edge, and with one repeater
+# each still stood at 135.8 and 113.5 ps at SS after two rounds; a third SS
+# step on that database repeated each again and left no transition miss at
+# SS (run X21, 4 nets routed again, 0 router violations). A round without a
+# miss ends the rounds, so a clean top pays nothing for it.
+set level_repair_rounds 3
 # The rounds after detailed routing repair only real misses. With the
 # margins, the first round of run T4 put 648 cells (416 for slew margin, 232
 # for hold margin) into the routed band, and its routing stood at 6,516
