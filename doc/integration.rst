@@ -606,7 +606,9 @@ We have run B0 on the lane (SIGNOFF PASS in run G3, again on commit
 uncertainty, 0.18% of instances changed, 0.07% moved) and on the store
 (SIGNOFF PASS in run G3 on commit ab30ce6: setup +22.7 ps, hold +4.2 ps at
 10 ps of uncertainty, 0.80% of instances changed, 0.32% moved; 48 cells
-added and 112 resized; no data pin over 75 ps at SS, TT or FF). Both
+added and 112 resized; no data pin over 75 ps at SS, TT or FF). Both were
+built and signed off again on the core-reset fix in run G4, with the same
+figures. Both
 partitions' B0 views (LEF, and Liberty at SS, TT and FF) come from those
 databases. The top's B0 ECO ran on them in run G3 and passes flat timing
 across them (setup +8.0 ps at SS, hold +1.3 ps at FF with B0's 10 ps of
@@ -620,10 +622,12 @@ results.
 Known limits and open items
 ---------------------------
 
-- The cluster is not signed off as a whole. A0 passes sign-off at every
-  level in run G3 (the top: setup +10.4 ps, hold +7.1 ps, 0 transition
-  misses, DRC, LVS, IR and the routing rules) and flat timing (hold +4.4 ps
-  at FF). B0 is signed off on the lane and the store; the top's B0 is
+- The cluster is not signed off as a whole. On the core-reset fix (run G4)
+  both partitions pass sign-off for A0 and B0, and the top's A0 fails only
+  on two output ports over 100 ps (``cfg_bvalid`` 135.8 ps and
+  ``cfg_rdata[4]`` 113.5 ps at SS). On the RTL before the fix, A0 passed
+  sign-off at every level in run G3 (the top: setup +10.4 ps, hold +7.1 ps,
+  0 transition misses, DRC, LVS, IR and the routing rules). The top's B0 is
   not signed off yet (see `Revision B0`_).
 - The top's view of a partition models its clock pin as one lumped
   capacitance, so the top reads a partition's outputs a few picoseconds late

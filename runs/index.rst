@@ -399,6 +399,16 @@ placement. The records below the table give the cause and fix of each.
      - 0 (router)
      - not read
      - :doc:`g3_release_run`
+   * - G4
+     - all levels
+     - release run from a clean clone on a new machine, with the core-reset fix (run B2) and the B0 start on the partitions' B0 masters (run X20) pulled in: both partitions repeated run G3's layouts, SIGNOFF PASS for A0 and B0; the top to GDS in 7,777 s with two output ports over 100 ps (cfg_bvalid 135.8 ps, cfg_rdata[4] 113.5 ps at SS); its sign-off run fails only electrical on them (28 passed); own checks and flat timing pass (setup +9.8 ps, hold +5.0 ps)
+     - top +6.2 (sign-off, SS)
+     - 0
+     - top +7.0 (sign-off, FF)
+     - 0
+     - 0 (router)
+     - not read
+     - :doc:`g4_release_run`
    * - X1
      - rxe_context_store
      - the store from RTL to views on eight threads in a second clean clone of commit 7ab9ee0: every database, view and the layout the same as run G3's on four threads; 4,821 s against 6,800 s
@@ -530,6 +540,16 @@ placement. The records below the table give the cause and fix of each.
      - 0 (router, B0)
      - not read
      - :doc:`b0c_top_eco_trials`
+   * - X21
+     - rxe_cluster
+     - scratch, six threads: a third SS repair step on run G4's top (two output ports over 100 ps): both nets repeated again, 4 nets routed, 0 router violations, 2,032 s; judged after it: 0 transition misses at SS
+     - +6.2 (flow, SS)
+     - 0
+     - not run
+     - not run
+     - 0 (router)
+     - not read
+     - :doc:`g4_release_run`
    * - X20
      - rxe_lane
      - scratch, four threads: the B0 top's new start on run G4's routed lane, its SRAM master standing in for a partition (one pin deeper, one M5 box): 1 new checker marker, 5 nets routed again (11, 3, 0 violations), no new marker after; a strip across the macro stopped at 4 violations

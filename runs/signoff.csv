@@ -1,27 +1,27 @@
 name,figure,value
-rxe_cluster,bench_cycles,67827
-rxe_cluster,bench_nine_flows_bytes_per_cycle,3.192
-rxe_cluster,bench_one_flow_bytes_per_cycle,0.459
+rxe_cluster,bench_cycles,67817
+rxe_cluster,bench_nine_flows_bytes_per_cycle,3.232
+rxe_cluster,bench_one_flow_bytes_per_cycle,0.475
 rxe_cluster,bench_scan_gbps,25.6
 rxe_cluster,bench_window_end_ns,84485
 rxe_cluster,bench_window_start_ns,79477.5
-rxe_cluster,cell_area_um2,4162.05
+rxe_cluster,cell_area_um2,4163.45
 rxe_cluster,core_area_um2,93344.9
 rxe_cluster,die_area_um2,94688.9
 rxe_cluster,excepted_endpoints,20
 rxe_cluster,exceptions,14
-rxe_cluster,hold_slack_ns,0.007126
+rxe_cluster,hold_slack_ns,0.00702
 rxe_cluster,max_delays_ns,1.25
 rxe_cluster,multicycles,3
 rxe_cluster,period_ns,1.25
-rxe_cluster,power_mw,123.447
-rxe_cluster,setup_slack_ns,0.010359
-rxe_cluster,synth_cells,18108
+rxe_cluster,power_mw,123.581
+rxe_cluster,setup_slack_ns,0.006176
+rxe_cluster,synth_cells,18098
 rxe_cluster,timed_endpoints,18010
-rxe_cluster,wire_length_um,347510
-rxe_context_store,bench_cycles,67827
-rxe_context_store,bench_nine_flows_bytes_per_cycle,3.192
-rxe_context_store,bench_one_flow_bytes_per_cycle,0.459
+rxe_cluster,wire_length_um,348253
+rxe_context_store,bench_cycles,67817
+rxe_context_store,bench_nine_flows_bytes_per_cycle,3.232
+rxe_context_store,bench_one_flow_bytes_per_cycle,0.475
 rxe_context_store,bench_scan_gbps,25.6
 rxe_context_store,bench_window_end_ns,84485
 rxe_context_store,bench_window_start_ns,79477.5
@@ -32,16 +32,16 @@ rxe_context_store,excepted_endpoints,0
 rxe_context_store,exceptions,4
 rxe_context_store,hold_slack_ns,0.0091
 rxe_context_store,period_ns,1.25
-rxe_context_store,power_mw,36.4723
+rxe_context_store,power_mw,36.4726
 rxe_context_store,setup_slack_ns,0.022145
 rxe_context_store,synth_cells,13516
 rxe_context_store,timed_endpoints,12510
 rxe_context_store,wire_length_um,200943
 rxe_context_store_b0,b0_changed_pct,0.804222
 rxe_context_store_b0,b0_moved_pct,0.321689
-rxe_context_store_b0,bench_cycles,67827
-rxe_context_store_b0,bench_nine_flows_bytes_per_cycle,3.192
-rxe_context_store_b0,bench_one_flow_bytes_per_cycle,0.459
+rxe_context_store_b0,bench_cycles,67817
+rxe_context_store_b0,bench_nine_flows_bytes_per_cycle,3.232
+rxe_context_store_b0,bench_one_flow_bytes_per_cycle,0.475
 rxe_context_store_b0,bench_scan_gbps,25.6
 rxe_context_store_b0,bench_window_end_ns,84485
 rxe_context_store_b0,bench_window_start_ns,79477.5
@@ -52,14 +52,14 @@ rxe_context_store_b0,excepted_endpoints,0
 rxe_context_store_b0,exceptions,4
 rxe_context_store_b0,hold_slack_ns,0.004161
 rxe_context_store_b0,period_ns,1.25
-rxe_context_store_b0,power_mw,36.4842
+rxe_context_store_b0,power_mw,36.4845
 rxe_context_store_b0,setup_slack_ns,0.0227
 rxe_context_store_b0,synth_cells,13516
 rxe_context_store_b0,timed_endpoints,12510
 rxe_context_store_b0,wire_length_um,201055
-rxe_lane,bench_cycles,67827
-rxe_lane,bench_nine_flows_bytes_per_cycle,3.192
-rxe_lane,bench_one_flow_bytes_per_cycle,0.459
+rxe_lane,bench_cycles,67817
+rxe_lane,bench_nine_flows_bytes_per_cycle,3.232
+rxe_lane,bench_one_flow_bytes_per_cycle,0.475
 rxe_lane,bench_scan_gbps,25.6
 rxe_lane,bench_window_end_ns,84485
 rxe_lane,bench_window_start_ns,79477.5
@@ -70,16 +70,16 @@ rxe_lane,excepted_endpoints,0
 rxe_lane,exceptions,4
 rxe_lane,hold_slack_ns,0.006313
 rxe_lane,period_ns,1.25
-rxe_lane,power_mw,20.1614
+rxe_lane,power_mw,20.1608
 rxe_lane,setup_slack_ns,0.092159
 rxe_lane,synth_cells,14877
 rxe_lane,timed_endpoints,17222
 rxe_lane,wire_length_um,120695
 rxe_lane_b0,b0_changed_pct,0.178672
 rxe_lane_b0,b0_moved_pct,0.0663638
-rxe_lane_b0,bench_cycles,67827
-rxe_lane_b0,bench_nine_flows_bytes_per_cycle,3.192
-rxe_lane_b0,bench_one_flow_bytes_per_cycle,0.459
+rxe_lane_b0,bench_cycles,67817
+rxe_lane_b0,bench_nine_flows_bytes_per_cycle,3.232
+rxe_lane_b0,bench_one_flow_bytes_per_cycle,0.475
 rxe_lane_b0,bench_scan_gbps,25.6
 rxe_lane_b0,bench_window_end_ns,84485
 rxe_lane_b0,bench_window_start_ns,79477.5
@@ -90,7 +90,7 @@ rxe_lane_b0,excepted_endpoints,0
 rxe_lane_b0,exceptions,4
 rxe_lane_b0,hold_slack_ns,0.003256
 rxe_lane_b0,period_ns,1.25
-rxe_lane_b0,power_mw,20.1634
+rxe_lane_b0,power_mw,20.1628
 rxe_lane_b0,setup_slack_ns,0.089398
 rxe_lane_b0,synth_cells,14877
 rxe_lane_b0,timed_endpoints,17222

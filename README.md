@@ -4,7 +4,7 @@ The RXE cluster scans network payload for bounded-repetition regular expressions
 
 ![Final layout of the top: the dispatcher band across the middle, the lanes and the store as blocks (run G3, fourth pass, the flow's final database)](runs/img/rxe_cluster_final.png)
 
-The design is **not signed off** as a whole. Revision A0 has SIGNOFF PASS at every level in the release run G3 (`make signoff RECORD=1` from a clean clone, resumed in four later sessions on the same build by the content signatures, as its record says): `rxe_lane` (setup +92.2 ps, hold +6.3 ps), `rxe_context_store` (setup +22.1 ps, hold +9.1 ps) and `rxe_cluster` on its fourth pass (setup +10.4 ps, hold +7.1 ps, 29 items passed in both modes at SS, TT and FF, commit 3a8c2d7). The project's own A0 checks pass on that build, flat timing of the top included (hold +4.4 ps at FF). Revision B0 is signed off on the lane (SIGNOFF PASS `rxe_lane_b0`, again on commit 60b69e5) and on the store (SIGNOFF PASS `rxe_context_store_b0` on commit ab30ce6, its ECO converged in four rounds once the router kept the untouched nets' guides); the top's B0 ECO, run on those views in run G3's build, converged to GDS and passes flat timing across the B0 partitions, but is not signed off: its database still carries A0's partition abstracts (sign-off's `macros` item), and one pin stands at 75.3 ps at SS (75.8 ps at FF) in the project's B0 check; both stand in `signoff/pending`. The figures of this README come from commit 3a8c2d7 unless a row names a later commit or another run.
+The design is **not signed off** as a whole. A `core_rst_n` low for a single clock edge broke the core reset on the RTL of every earlier release run (run B2); the fix (commit 2f3a104) is built in the release run G4 (`make signoff RECORD=1` from a clean clone; its record gives the commits that it pulled and when). On it, both partitions have SIGNOFF PASS for A0 (`rxe_lane`: setup +92.2 ps, hold +6.3 ps; `rxe_context_store`: setup +22.1 ps, hold +9.1 ps) and for B0 (`rxe_lane_b0`: setup +89.4 ps, hold +3.3 ps at B0's 10 ps hold uncertainty, 0.18% of instances changed; `rxe_context_store_b0`: +22.7 ps, +4.2 ps, 0.80%), the same figures as run G3's. The top's A0 reached GDS (setup +6.2 ps at SS, hold +7.0 ps at FF in the flow's judging) with two output ports over the 100 ps transition limit, `cfg_bvalid` and `cfg_rdata[4]` (135.8 and 113.5 ps at SS). Its whole sign-off run passes every other item in both modes at SS, TT and FF (SIGNOFF FAIL, 28 passed, failed `electrical`: setup +6.2 ps, hold +7.0 ps, DRC on the 193 windows drawn, LVS, IR, the routing rules, power 123.58 mW as an estimate), its own checks pass, and flat timing of the cluster passes (setup +9.8 ps at SS, hold +5.0 ps at FF). A third repair round, now in the flow (commit 08e96df), cleared both ports in a scratch step (run X21). The top's B0 was not run on the fix. On the RTL before the fix, run G3 had SIGNOFF PASS at every level for A0 (the top: setup +10.4 ps, hold +7.1 ps, commit 3a8c2d7) and for the partitions' B0; its B0 top converged but was not signed off (it carried A0's partition abstracts). Figures in this README name their run; those of runs before G4 are of the RTL before the fix.
 
 
 ## Targets and results
@@ -14,14 +14,14 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | target | specification | measured | run |
 |---|---|---|---|
 | scan rate, sustained workload | at least 25.6 Gb/s | 25.600 Gb/s (4.000 bytes a cycle over 4,006 cycles) | B1, S2, S3 |
-| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +22.1 ps, hold +9.1 ps (sign-off of runs G2 and G3); top: every setup and hold item met at SS, TT and FF in both modes, worst setup +10.4 ps at SS and worst hold +7.1 ps at FF (sign-off of run G3's fourth pass). Flat timing of that top: setup +11.1 ps at SS, hold +4.4 ps at FF (the third pass missed hold by 6.5 ps there, see run G3) | G2, G3 |
+| core clock, every mode and corner | 800 MHz, no negative slack | lane setup +92.2 ps, hold +6.3 ps; store setup +22.1 ps, hold +9.1 ps (sign-off of runs G2, G3 and, on the reset fix, G4); top: every setup and hold item met at SS, TT and FF in both modes, worst setup +10.4 ps at SS and worst hold +7.1 ps at FF (sign-off of run G3's fourth pass). Flat timing of that top: setup +11.1 ps at SS, hold +4.4 ps at FF (the third pass missed hold by 6.5 ps there, see run G3). On the reset fix (run G4): top setup +6.2 ps, hold +7.0 ps (sign-off), flat timing +9.8 ps and +5.0 ps | G2, G3, G4 |
 | control and scan clocks | 400 MHz divided, 100 MHz shift | shift mode timed by sign-off at every level; the top's ctl_clk is built behind the divider's gate; the top meets hold in the shift mode at every corner (sign-off of run F6; flat timing +2.3 ps at FF) | F2, C1, F6 |
 | uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC; B0's copies come from `eco/b0/sdc.patch` | |
-| B0 ECO, lane | hold 10 ps, 75 ps on data nets, setup met, at most 3% added or resized and 2% moved, hold buffers at most 10% | SIGNOFF PASS `rxe_lane_b0` on run G3's lane (again on commit 60b69e5, the same layout): setup +89.4 ps, hold +3.3 ps, 0.18% of instances changed, 0.07% moved (sign-off); the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF); estimates | B0a, G3 |
-| B0 ECO, store | as for the lane | SIGNOFF PASS `rxe_context_store_b0` on run G3's store (commit ab30ce6): setup +22.7 ps, hold +4.2 ps, 0.80% of instances changed, 0.32% moved (sign-off); 514, 24, 10, then 0 data pins over 75 ps at SS in four rounds, 48 cells added and 112 resized, 0 moved by legalization, 0 router violations; the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF, hold buffers 7.41%); estimates. The earlier tries on this store (router violations in one spot, or a new global route of every net whose detours kept 486 to 491 pins over 75 ps) are in run G3's record | G3, X9 to X17 |
+| B0 ECO, lane | hold 10 ps, 75 ps on data nets, setup met, at most 3% added or resized and 2% moved, hold buffers at most 10% | SIGNOFF PASS `rxe_lane_b0` on run G3's lane (again on commit 60b69e5, the same layout): setup +89.4 ps, hold +3.3 ps, 0.18% of instances changed, 0.07% moved (sign-off), the same on the reset fix in run G4; the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF); estimates | B0a, G3, G4 |
+| B0 ECO, store | as for the lane | SIGNOFF PASS `rxe_context_store_b0` on run G3's store (commit ab30ce6) and again on the reset fix in run G4: setup +22.7 ps, hold +4.2 ps, 0.80% of instances changed, 0.32% moved (sign-off); 514, 24, 10, then 0 data pins over 75 ps at SS in four rounds, 48 cells added and 112 resized, 0 moved by legalization, 0 router violations; the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF, hold buffers 7.41%); estimates. The earlier tries on this store (router violations in one spot, or a new global route of every net whose detours kept 486 to 491 pins over 75 ps) are in run G3's record | G3, G4, X9 to X17 |
 | B0 ECO, top | as for the lane | run G3's build (commit ab30ce6, on the B0 partitions' views): 285, 29, 3, then 0 data pins over 75 ps at SS in four rounds, 217 cells added (186 hold buffers) and 156 resized, 1.15% of cells, 0 moved, 0 router violations (flow: setup +7.0 ps at SS, hold +7.0 ps at FF); flat timing of the B0 top on the B0 partitions passes (setup +8.0 ps at SS, hold +1.3 ps at FF, skew at most 54.5 ps); the project's B0 check misses one pin (`u_context_store/ctx_req_data[55]`, 75.3 ps at SS, 75.8 ps at FF); sign-off's `macros` item fails, since the top's database carries A0's partition abstracts, and `lvs` finds 14 shorts and 2 opens on the store's port nets, where the B0 store's pin shapes differ from A0's; its other items judged by landing pass (drc was running): miss | B0c, X18, G3 |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
-| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 0 misses at SS, TT and FF in both modes (sign-off of run G3's fourth pass; third pass worst 98.6 ps at SS on `cfg_rdata[4]`; run F6: 6 pins at SS, worst 207 ps) | G3 |
+| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses (sign-off); top 0 misses at SS, TT and FF in both modes (sign-off of run G3's fourth pass; third pass worst 98.6 ps at SS on `cfg_rdata[4]`; run F6: 6 pins at SS, worst 207 ps); run G4's top on the reset fix: 2 output ports over (`cfg_bvalid` 135.8 ps, `cfg_rdata[4]` 113.5 ps at SS), in `signoff/pending`, cleared by a third repair round in run X21 | G3, G4, X21 |
 | hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.40%, top 5.29% (layout check of run G3's fourth pass) | F2, G3 |
 | B0 pre-count | 3% of instances | lane 24 of 587, store 146 of 594 changes, top 171 of 972 (run G3's fourth pass; run F5: 655 of 888) | F2, G3 |
 | SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 7.37% of cells (run G3's fourth pass) | F2, G3 |
@@ -32,8 +32,8 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
 | static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33%; top 0.99% (sign-off of run G3's fourth pass) | F2, G3 |
 | planned cells | lane 15,000, store 13,500, top 18,000 (corrected plan) | 14,877, 13,516, 18,108 at synthesis; 19,570, 19,847 and 32,400 placed, 130,527 in the cluster (layout check of run G3's fourth pass; run F5: 29,626 and 127,722) | F2, G3 |
-| mutants caught | 85% of 30, 70% of 20 in control | lane 96.7% and 90%, store 93.3% and 75%; top 96.7% and 90% | F2, F5 |
-| coverage | 90% of lines and branches | lane 100% and 99.3%, store 100% and 95.3%, top 99.42% and 98.21%, no exclusions | F2, F5 |
+| mutants caught | 85% of 30, 70% of 20 in control | lane 96.7% and 90%, store 93.3% and 75% (again in run G4); top 96.7% and 90% | F2, F5, G4 |
+| coverage | 90% of lines and branches | lane 100% and 99.3%, store 100% and 95.3% (again in run G4), top 99.42% and 98.21%, no exclusions | F2, F5, G4 |
 | scan chains | every flop but the synchronizers, balanced within 10% | every level's final netlist shifts through every chain, the top's ten chains (2,257 to 2,258 flops) through all five partitions; no chain ends on a synchronizer stage | F2, F5 |
 | control outputs after reset | none unknown, ctl_phase included | none unknown in any release order (four-state simulation) | V1 |
 
@@ -51,6 +51,8 @@ In a fifth session the store's B0 ECO converged. The router had failed because t
 
 In a fourth session the planted faults of the layout and flat-timing checks were caught on the fourth-pass top, so every own A0 check of the top passes, and the lane's B0 was built again (same layout, new fast view) and signed off again. The store's B0 step that leaves router violations now runs again from its input in a new session: with every net routed from a new global route it routes clean, but that moves too many slews (round 2's input: 491 pins over 75 ps against 514; 117 of them had been under 60 ps), and with only the nets within 3 um of the violations it leaves 35. The violations sit in one spot of the crossbar's port 3 queue where the ECO changes almost no cell (run G3's record). A scratch trial of the top's B0 (run X5) shows the same kind of failure in its first transition step (38 violations; 1 with the window).
 
+The release run G4 (`make signoff RECORD=1` from a clean clone, started on a new machine on which run G3's build no longer existed) carries the core-reset fix of run B2 and the B0 start on the B0 partitions' masters (run X20), both pulled into its clone before the makes that read them started. The store's stages ran on eight threads (4,442 s to its views, against 6,800 s on four). Both partitions repeated run G3's layouts and figures line for line and signed off again for A0 and B0 (**SIGNOFF PASS** `rxe_lane`, `rxe_context_store`, `rxe_lane_b0`, `rxe_context_store_b0`), and their own checks pass. The top went from synthesis to GDS in 7,777 s on a loaded machine and was left with two output ports over 100 ps, `cfg_bvalid` (a 145 um single-load net from the register block to the bottom edge, with one repeater at its middle, since the mend adds one repeater a round and the top has two rounds) and `cfg_rdata[4]`. Its whole sign-off run fails only `electrical` on those two pins (28 passed, DRC, LVS, IR and the routing rules among them), and its own checks pass, flat timing included (hold +5.0 ps at FF). The top's B0 and the hand-off were not reached.
+
 ## RTL freeze
 
 RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of this first layout pass called for no RTL change. From here on an RTL change needs a reason from a report, a review or a failing test, and is recorded with it.
@@ -65,16 +67,17 @@ RTL freeze is declared at commit 736e93c, the last change to `rtl/`. The runs of
 - The repair after routing routes only the nets whose pins changed, and the router keeps every other net's wires in its first iteration (run A1c: all 30,492 other nets the same), but its later iterations rip up neighbours of new violations: in run F6's repair 63 untouched nets were routed again, four of them clock nets. Holding the other wires (special nets in a scratch session, the changed wiring spliced back) is not written. A step costs 8 to 16 minutes at the top on twelve threads, since the router passes over the whole die.
 - The flow's stages before routing still judge and repair with SS and FF in one session and the SDC read before any parasitics (the port budgets' reference register then differs from sign-off's); the repair after routing judges as sign-off does (run J1). In the shift mode the flow's sessions leave 951 of the top's 3,770 registers without a scan_clk arrival (their clock gates' test enable is held at 1, which OpenSTA does not pass), so the reference register there still differs from sign-off's by about 2 ps; hold after routing is repaired to 3 ps in the func mode for it.
 - Run G3's first two top passes left transition misses (`scan_out[3]` at 149.3 ps, then the two reset inputs at 153.3 and 151.6 ps, laid on M2 under the store); both causes are fixed (a mend that keeps strong drivers and repeats long wires, commit 6570112; the reset pins beside the clock, commit defa5f0), and the third pass has none.
-- The top's B0 ECO is open. It converged in run G3's build (above), but `b0_start.tcl` starts from A0's top database, whose partition masters are A0's abstracts: the top's B0 was placed and routed against them, not against the B0 partitions' LEFs, which differ (sign-off's `macros` item: 25 differences for the lane, 41 for the store). The top's B0 start has to take the B0 partitions' masters before its ECO, and the ECO run again. One pin, `u_context_store/ctx_req_data[55]` (lane 0's output into the store, unbuffered), is at 75.3 ps at SS and 75.8 ps at FF in the project's B0 check, where the repair's last judging at SS read no miss (the difference not traced). Its sign-off run fails `lvs` too (14 shorts and 2 opens on the store's port nets, where the B0 store's pin shapes differ from A0's) and was still running `drc` at landing. Both stand in `signoff/pending`; the hand-off of the release run follows.
+- Run G4's top (on the core-reset fix) left two output ports over 100 ps, `cfg_bvalid` and `cfg_rdata[4]` (135.8 and 113.5 ps at SS), each a single-load net of about 145 um from the register block to the bottom edge that the mend repeats once a round. The top now repairs in up to three rounds (commit 08e96df); a third SS step on run G4's database cleared both at SS (run X21), but no release run has built the top with it. The row stands in `signoff/pending`.
+- The top's B0 ECO is open. In run G3's build it converged, but its database carried A0's partition abstracts (`b0_start.tcl` started from A0's top database), so it was routed against them and not against the B0 partitions' LEFs (sign-off's `macros` item: 25 differences for the lane, 41 for the store; `lvs`: 14 shorts and 2 opens on the store's port nets). The B0 start now swaps each partition to its B0 master and routes again the nets on changed pins and in new checker markers (commit 826174e, tried on a stand-in in run X20); it has not yet run on the top. One pin of run G3's B0 top, `u_context_store/ctx_req_data[55]`, stood at 75.3 ps at SS and 75.8 ps at FF in the project's B0 check; it is one of lane 0's reserved context bits, driven as a constant 0 and held at 0 by case analysis, so the net never switches. Both stand in `signoff/pending` under their own keys; the hand-off of the release run follows.
 - The B0 ECOs of the store and the top keep the untouched nets' guides while the router runs; A0's repair (`eco.tcl`) still takes them away, as A0 was built. The lane's B0 (signed off) was built that way too. The fallbacks of a failed touched step (a window of nets around the violations routed globally anew, then every net) have not been needed in a run since; the window, exercised on the store's first transition step, routed clean (run X19), and the new global route of every net routes clean but moves slews (run X9).
-- Run X1 showed that the flow's results do not depend on the thread count (the store on eight threads gave run G3's databases, views and layout bit for bit, in 4,821 s against 6,800 s). Running the store on eight threads is held back while run G3's build is in use, since it would change the store's signatures there.
+- Run X1 showed that the flow's results do not depend on the thread count (the store on eight threads gave run G3's databases, views and layout bit for bit). The store's stages now run on eight threads (`STORE_THREADS`); in run G4 it reached its views in 4,442 s, against 6,800 s on four in run G3.
 - The store's setup slack is +9.6 ps, on bank 6's read data to the response registers (run Q1): the far bank, the SRAM's clock 67 ps late behind its hold buffer, and seven repair buffers that detour on the last net. Not changed in this pass. Both partitions' hold (+6.3 and +5.9 ps at sign-off) is below the B0 stepping's 10 ps.
 - The top's setup after routing rests on repairing it to 45 ps on the estimates (`level_setup_margin` of the top, commit 48b3a98): in run F4, with 20 ps, the dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) lost 37.8 ps from global route to the extracted layout. If later changes take that margin away, the path calls for an RTL change (a pipeline stage or a shallower compare), which the freeze admits with that report line.
 - Flat timing judges the port registers' skew in the func mode only, for the same reason as the shift-mode item above.
 - The top's routes may use free tracks over the partitions' upper layers (M5 and up; M1 to M4 are covered in the abstracts since commit ed9c1ee); sign-off extracts flat, but the partitions' own views do not see that coupling.
 - The repair after routing at the partitions routes every net again from its guides after each step (run G2: 1,571 to 2,091 s a step on four threads, 0 router violations), so the wires of untouched nets change; the top's A0 repair and the B0 ECOs route only the touched nets (the lane's B0 taking up the nets that the router's markers name if violations stand; the store's and the top's running a failed step again in new sessions, see above). Even so the router reroutes some untouched neighbours in its later iterations: in run B0b 286 of 20,211 untouched nets changed part of their wires, three of them clock leaf nets. The re-run of a step whose router stopped on DRT-1231 (commit cb6ae08) has not yet met such a pin.
 - The partitions' transition mend (port nets, `mend.tcl`) and the B0 rules of the partitions still take BUFx12f for the strongest buffer and would swap a stronger one down; only the top's rules keep it (commit 6570112, after run G3's `scan_out[3]`). No partition net met it in runs G2 and G3.
-- The B0 stage has run on run F4's lane and store (runs B0a, B0b) and on run G3's lane and store (both SIGNOFF PASS); the top's B0 ECO was running at landing (above), and the B0 sign-off run of the top and `make handoff` of the release run are not reached. `make handoff` of A0 was run on run F6's build outside the repository (every product written and read back).
+- The B0 stage has run on run F4's lane and store (runs B0a, B0b) and on run G3's lane and store (both SIGNOFF PASS); they ran again on the core-reset fix in run G4 (both SIGNOFF PASS); the top's B0 converged in run G3's build but has not run on the fix, and the B0 sign-off run of the top and `make handoff` of the release run are not reached. `make handoff` of A0 was run on run F6's build outside the repository (every product written and read back).
 - The B0 repair aims data nets at 75 ps through a data-path limit in its own constraint copies; sign-off applies such a limit to the clock tree's first pins too, so the B0 sign-off copies keep 100 ps and the project's B0 check judges 75 ps on data pins.
 - Full rate needs the source to send at least 47 other segments between two segments of one flow (for segments of 8 to 32 bytes) and no more than one match for every ten bytes of each segment. One flow sending back to back scans at about 0.46 byte a cycle with 32-byte segments, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
