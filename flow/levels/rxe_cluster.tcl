@@ -118,13 +118,9 @@ set level_route_iterations 64
 # their filled layers covered (coarsen.tcl), 95 nets of a hold and
 # transition repair on run F5's routed database routed in 26 minutes on
 # eight threads, and every other net kept its wires.
-# A third round serves the long single-load nets, which the mend repeats
-# once a round: in run G4 the output ports cfg_bvalid and cfg_rdata[4] ran
-# 145 um from the register block to the bottom edge, and with one repeater
-# each still stood at 135.8 and 113.5 ps at SS after two rounds; a third SS
-# step on that database repeated each again and left no transition miss at
-# SS (run X21, 4 nets routed again, 0 router violations). A round without a
-# miss ends the rounds, so a clean top pays nothing for it.
+# Up to three rounds: the mend (mend_long.tcl) cuts a long single-load wire
+# into segments of at most 40 um in one round, and a round without a miss
+# ends the rounds, so a clean top pays nothing for the third.
 set level_repair_rounds 3
 # The rounds after detailed routing repair only real misses. With the
 # margins, the first round of run T4 put 648 cells (416 for slew margin, 232
@@ -523,6 +519,128 @@ proc level_pins {} {
     -corner_avoidance 2
 }
 
+# OUTPUT BUFFERS BESIDE THEIR PINS
+# An output port carries the SDC's 10 fF at the far end of its wire. In run
+# G4 the timing-driven global placement removed the buffers that
+# buffer_ports had made (5,764 buffers removed in its repair passes), and
+# 28 of the 103 output ports were driven from more than 20 um away, six
+# from more than 50 um (cfg_bvalid 149 um, cfg_rdata[4] 72 um). Routed to
+# the bottom edge, such a wire put 113.5 and 135.8 ps at the pin at SS
+# (limit 100 ps) where the placement's estimate had passed it, and each
+# repair round after routing could only shorten it once. Each output
+# port's buffer is therefore placed on the free sites nearest its pin,
+# FIRM and dont_touch, before global placement: the port's own net stays
+# a few microns long, and the long wire ends at a buffer's input, which
+# the repairs of every later stage see and repeat like any other net.
+# Inputs keep their buffers movable: their far end is a cell's input pin.
+set level_output_buffer_search 20.0
+proc place_output_buffers {} {
+  global level_output_buffer_search
+  set block [block]
+  set rows [$block getRows]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set site [[[lindex $rows 0] getSite] getWidth]
+  # Spans taken in each row: fixed instances with their halos, and hard
+  # placement blockages.
+  set taken [dict create]
+  proc take {taken_name x0 y0 x1 y1 row_height} {
+    upvar $taken_name taken
+    for {set y [expr {$y0 - ($y0 % $row_height) - $row_height}]} {$y < $y1} {incr y $row_height} {
+      if {$y + $row_height > $y0} {
+        dict lappend taken $y [list $x0 $x1]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      take taken [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+        [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}] $row_height
+    } else {
+      take taken [$box xMin] [$box yMin] [$box xMax] [$box yMax] $row_height
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 0 || [$blockage getMaxDensity] >= 100} {
+      set box [$blockage getBBox]
+      take taken [$box xMin] [$box yMin] [$box xMax] [$box yMax] $row_height
+    }
+  }
+  set limit [um $level_output_buffer_search]
+  set placed 0
+  set farthest 0
+  foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$bterm getNet]
+    set buffer NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::buffer_cell]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    if {$buffer eq "NULL"} {
+      error "output buffers: port [$bterm getName] has no buffer of its own"
+    }
+    set pin [$bterm getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set width [[$buffer getMaster] getWidth]
+    # Candidates: every site within the search distance, nearest first
+    set best {}
+    set best_distance 0
+    # Rows are cut at the partitions, so several can share one height.
+    foreach row $rows {
+      set row_y [lindex [$row getOrigin] 1]
+      set row_box [$row getBBox]
+      set dy [expr {abs($row_y + $row_height / 2 - $py)}]
+      if {$dy > $limit || ($best ne {} && $dy >= $best_distance)} {
+        continue
+      }
+      set x_low [expr {max([$row_box xMin], $px - $limit)}]
+      set x_high [expr {min([$row_box xMax] - $width, $px + $limit)}]
+      set x_low [expr {$x_low + (([$row_box xMin] - $x_low) % $site)}]
+      for {set x $x_low} {$x <= $x_high} {incr x $site} {
+        set distance [expr {abs($x + $width / 2 - $px) + $dy}]
+        if {$best ne {} && $distance >= $best_distance} {
+          continue
+        }
+        set clear 1
+        if {[dict exists $taken $row_y]} {
+          foreach span [dict get $taken $row_y] {
+            lassign $span x0 x1
+            if {$x < $x1 && $x + $width > $x0} {
+              set clear 0
+              break
+            }
+          }
+        }
+        if {$clear} {
+          set best [list $x $row_y $row]
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq {}} {
+      error "output buffers: no free site within $level_output_buffer_search um of port [$bterm getName]"
+    }
+    lassign $best x y row
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    set_dont_touch [get_cells [$buffer getName]]
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    incr placed
+    set farthest [expr {max($farthest, $best_distance)}]
+  }
+  puts [format "output buffers: %d placed beside their pins, at most %.2f um from the pin" $placed [dbu_to_um $farthest]]
+}
+
 # The control registers, on ctl_clk behind the divider's gate, are placed
 # before the rest in a block of the band above the east channel, next to
 # their AXI4-Lite pins and the clock pin, on every other row. Spread over the
@@ -533,6 +651,7 @@ proc level_before_placement {} {
   # sign-off asks: in run T3, 13 AXI4-Lite address inputs met logic directly.
   # buffer_ports leaves out the clock and the inputs under case analysis.
   buffer_ports -inputs -outputs -buffer_cell $::buffer_cell
+  place_output_buffers
   set store [[lindex [insts_of_master rxe_context_store] 0] getBBox]
   set lane3 [[lane_instance 3] getBBox]
   set band_bottom [$store yMax]

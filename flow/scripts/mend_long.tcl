@@ -95,14 +95,35 @@ proc mend_free_point {x y} {
   return 1
 }
 
+# The nearest point to (tx, ty) on a 2 um grid within 30 um where a
+# standard cell may stand, or {} where there is none.
+proc mend_nearest_free {tx ty} {
+  set best {}
+  set best_cost 0
+  set step 2.0
+  for {set x [expr {$tx - 30.0}]} {$x <= $tx + 30.0} {set x [expr {$x + $step}]} {
+    for {set y [expr {$ty - 30.0}]} {$y <= $ty + 30.0} {set y [expr {$y + $step}]} {
+      set cost [expr {abs($x - $tx) + abs($y - $ty)}]
+      if {($best eq {} || $cost < $best_cost) && [mend_free_point $x $y]} {
+        set best [list $x $y]
+        set best_cost $cost
+      }
+    }
+  }
+  return $best
+}
+
 # A net with one load left by mend_split_left ("NAME (driver INST is MASTER
-# already), one load") gets one repeater of the driver's threshold voltage
-# and the mend's strength where the longer of its two Manhattan distances,
-# to the driver and to the load, is least, on a 2 um grid over the box of
-# driver and load widened by 30 um, clear of the partitions (run G3:
-# scan_out[3] runs 198 um from its driver over the store to the bottom
-# edge; the channel beside the store is the nearest free place). A later
-# round repeats a segment that still misses. Returns {inserted left}.
+# already), one load") is cut into segments of at most mend_segment_length
+# along its Manhattan path, with a repeater of the driver's threshold
+# voltage and the mend's strength at each cut, on the free place nearest
+# to it (mend_nearest_free, clear of the partitions). Run G3: scan_out[3]
+# ran 198 um from its driver over the store to the bottom edge. Run G4: a
+# single repeater per round left cfg_bvalid's second 72 um at 135.8 ps at
+# SS into the port's 10 fF, and a third round's cut to about 36 um passed
+# (run X21); one repeater a round needed as many rounds as the wire had
+# segments too long. Returns {inserted left}.
+set mend_segment_length 40.0
 proc mend_repeat_left {left} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -143,35 +164,62 @@ proc mend_repeat_left {left} {
     set box [$load getBBox]
     set x1 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y1 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set best {}
-    set best_cost 0
-    set step 2.0
-    for {set x [expr {min($x0, $x1) - 30.0}]} {$x <= max($x0, $x1) + 30.0} {set x [expr {$x + $step}]} {
-      for {set y [expr {min($y0, $y1) - 30.0}]} {$y <= max($y0, $y1) + 30.0} {set y [expr {$y + $step}]} {
-        set cost [expr {max(abs($x - $x0) + abs($y - $y0), abs($x - $x1) + abs($y - $y1))}]
-        if {($best eq {} || $cost < $best_cost) && [mend_free_point $x $y]} {
-          set best [list $x $y]
-          set best_cost $cost
-        }
+    set dx [expr {$x1 - $x0}]
+    set dy [expr {$y1 - $y0}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {max(1, int(ceil($length / $::mend_segment_length)) - 1)}]
+    # Cuts along the path, first along x, then along y, from the load back
+    # to the driver: each repeater is put on the net between the driver and
+    # the one put before it.
+    set places {}
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set along [expr {$length * $index / ($count + 1.0)}]
+      if {$along <= abs($dx)} {
+        set target [list [expr {$x0 + ($dx < 0 ? -$along : $along)}] $y0]
+      } else {
+        set rest [expr {$along - abs($dx)}]
+        set target [list $x1 [expr {$y0 + ($dy < 0 ? -$rest : $rest)}]]
+      }
+      set place [mend_nearest_free {*}$target]
+      if {$place ne {}} {
+        lappend places $place
       }
     }
-    if {$best eq {} || $best_cost >= $length} {
-      lappend still "$line, no free place that shortens its wire"
+    if {[llength $places] == 0} {
+      lappend still "$line, no free place on its path"
       continue
     }
     set vt [mend_vt_suffix $master_name]
-    set buffer_name [string map {/ _ [ _ ] _ \\ {}} "mend_repeat_$name"]
-    set made [insert_buffer -net [mend_sta_net_any $net] -buffer_cell ${::mend_buffer}_ASAP7_75t_$vt \
-      -location [list [format %.3f [lindex $best 0]] [format %.3f [lindex $best 1]]] -buffer_name $buffer_name]
-    # insert_buffer returns the new instance (a timing object), whose name it
-    # ends with a number.
-    if {$made eq "" || $made eq "NULL"} {
-      error "mend: repeater $buffer_name was not made"
+    set base [string map {/ _ [ _ ] _ \\ {}} "mend_repeat_$name"]
+    set sta_net [mend_sta_net_any $net]
+    set made_names {}
+    foreach place $places {
+      set made [insert_buffer -net $sta_net -buffer_cell ${::mend_buffer}_ASAP7_75t_$vt \
+        -location [list [format %.3f [lindex $place 0]] [format %.3f [lindex $place 1]]] -buffer_name $base]
+      # insert_buffer returns the new instance (a timing object), whose name
+      # it ends with a number.
+      if {$made eq "" || $made eq "NULL"} {
+        error "mend: repeater $base was not made"
+      }
+      set made_inst [sta::sta_to_db_inst $made]
+      lappend made_names [$made_inst getName]
+      # The next repeater goes on the net that now feeds this one.
+      set input_net NULL
+      foreach iterm [$made_inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set input_net [$iterm getNet]
+        }
+      }
+      if {$input_net eq "NULL"} {
+        error "mend: repeater [$made_inst getName] has no input net"
+      }
+      set sta_net [mend_sta_net_any $input_net]
     }
-    set buffer_name [[sta::sta_to_db_inst $made] getName]
-    lappend inserted [format "%s on %s at %.1f %.1f (%.0f um from driver to load, at most %.0f um a segment)" \
-      $buffer_name $name {*}$best $length $best_cost]
+    set segment [expr {$length / ([llength $places] + 1.0)}]
+    foreach buffer_name [lreverse $made_names] place [lreverse $places] {
+      lappend inserted [format "%s on %s at %.1f %.1f (%.0f um from driver to load, %d repeaters, about %.0f um a segment)" \
+        $buffer_name $name {*}$place $length [llength $places] $segment]
+    }
   }
   return [list $inserted $still]
 }
