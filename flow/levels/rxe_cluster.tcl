@@ -528,10 +528,13 @@ proc level_pins {} {
 # the bottom edge, such a wire put 113.5 and 135.8 ps at the pin at SS
 # (limit 100 ps) where the placement's estimate had passed it, and each
 # repair round after routing could only shorten it once. Each output
-# port's buffer is therefore placed on the free sites nearest its pin,
-# FIRM and dont_touch, before global placement: the port's own net stays
-# a few microns long, and the long wire ends at a buffer's input, which
-# the repairs of every later stage see and repeat like any other net.
+# port's buffer is therefore placed on the free site nearest its pin, FIRM,
+# before global placement, and the net from it to the port is dont_touch,
+# so that no repair removes the buffer or buffers that net (a dont_touch
+# buffer stops the placement's repair_design with RSZ-3006 when it buffers
+# the net into it). The port's own net stays a few microns long, and the
+# long wire ends at a buffer's input, which the repairs of every later
+# stage see and repeat like any other net.
 # Inputs keep their buffers movable: their far end is a cell's input pin.
 set level_output_buffer_search 20.0
 proc place_output_buffers {} {
@@ -572,6 +575,7 @@ proc place_output_buffers {} {
   }
   set limit [um $level_output_buffer_search]
   set placed 0
+  set skipped 0
   set farthest 0
   foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
@@ -582,10 +586,18 @@ proc place_output_buffers {} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal] && [[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $::buffer_cell]} {
         set buffer [$iterm getInst]
+        set output $iterm
       }
     }
     if {$buffer eq "NULL"} {
       error "output buffers: port [$bterm getName] has no buffer of its own"
+    }
+    # The scan outputs are driven by the scan stitch (scan_stitch.tcl,
+    # drive_port), which takes each from its RTL driver and this buffer to
+    # the chain's last flop, ordered to end near the port.
+    if {[string match {scan_out\[*\]} [$bterm getName]]} {
+      incr skipped
+      continue
     }
     set pin [$bterm getBBox]
     set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
@@ -633,12 +645,13 @@ proc place_output_buffers {} {
     $buffer setOrient [$row getOrient]
     $buffer setLocation $x $y
     $buffer setPlacementStatus FIRM
-    set_dont_touch [get_cells [$buffer getName]]
+    set_dont_touch [get_nets -of_objects [get_pins [$buffer getName]/[[$output getMTerm] getName]]]
     dict lappend taken $y [list $x [expr {$x + $width}]]
     incr placed
     set farthest [expr {max($farthest, $best_distance)}]
   }
-  puts [format "output buffers: %d placed beside their pins, at most %.2f um from the pin" $placed [dbu_to_um $farthest]]
+  puts [format "output buffers: %d placed beside their pins, at most %.2f um from the pin; %d scan outputs left to the scan stitch" \
+    $placed [dbu_to_um $farthest] $skipped]
 }
 
 # The control registers, on ctl_clk behind the divider's gate, are placed
