@@ -14,8 +14,15 @@ them started:
   unchanged, and their synthesis had finished. The top's synthesis, which had
   run beside the partitions on the old RTL, ran again on the fix when the
   top's own make started.
-- 826174e, the B0 start on the B0 partitions' masters (run X20), at 11:20 UTC,
-  before any B0 stage had started.
+- 826174e, the B0 start on the B0 partitions' masters (run X20), at 11:20 UTC.
+  The partitions' B0 starts had already run at 11:18 UTC (the times of their
+  signatures and of the store's ``5_2_route.odb``), on ``b0_start.tcl`` as
+  it stood before that commit (the store's start signature in this run's
+  build holds the hash of that file at commit 7016c3b); the record first
+  said that no B0 stage had started. So the partitions' B0 layouts that this run signed off were
+  started by the earlier script, and the lane's B0 start signature that the
+  top's B0 make found changed at 12:55 UTC (below) had changed with that
+  pull. Run G5 builds both partitions' B0 again on the current script.
 
 Partitions
 ----------
@@ -214,8 +221,8 @@ had already ended, and the driver had started the top's sign-off run (the
 one above, with ``--record``) and the top's B0 before it was stopped. A
 second top sign-off started by hand was refused by the command (another run
 held its folder), as it should. The top's B0 make found the lane's B0 start
-signature changed (cause not traced; the inputs that its signature now
-lists hash as they did) and began the lane's B0 again; with a B0 start of
+signature changed (by the pull of 826174e, see above) and began the lane's
+B0 again; with a B0 start of
 the top started by hand, two repair sessions ran in the lane's B0 folder for
 about two minutes. Both makes were stopped. The lane's B0 final database,
 views and GDS, which its sign-off run had judged, were not written again
