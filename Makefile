@@ -233,9 +233,10 @@ b0_top_rules = $(if $(filter rxe_cluster,$(1)),eco/b0/rxe_cluster_rules.tcl $(SC
 # The top's start takes the B0 partitions' masters (b0_start.tcl), and the
 # router's checker reads A0's layout and the swapped one, each in a session
 # of its own (b0_drc.tcl); the nets at changed pins and new markers are routed
-# again (b0_reroute.tcl), and the result may hold no marker that A0 had not.
+# again (b0_reroute.tcl), and the result may hold no marker that A0 had not;
+# where it does, those markers' nets are routed again (b0_settle.sh).
 b0_start_rules = $(if $(filter rxe_cluster,$(1)),$(SCRIPTS)/corners.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/checker.tcl $(SCRIPTS)/b0_drc.tcl \
-  $(SCRIPTS)/b0_reroute.tcl eco/b0/new_route.tcl)
+  $(SCRIPTS)/b0_reroute.tcl $(SCRIPTS)/b0_settle.sh eco/b0/new_route.tcl)
 define b0_partition_masters
 @$(RUN) $(B0)/$(1)/logs/5_1_start_drc_a0.log env $(call b0_env,$(1)) B0_DRC_DB=$(BUILD)/$(1)/6_final.odb \
 	  B0_DRC_REPORT=$(B0)/$(1)/reports/b0_start_drc_a0.rpt openroad -no_init -no_splash -exit $(SCRIPTS)/b0_drc.tcl
@@ -244,9 +245,7 @@ define b0_partition_masters
 	@$(RUN) $(B0)/$(1)/logs/5_1_start_reroute.log env $(call b0_env,$(1)) B0_START_SPEF=$(BUILD)/$(1)/6_final.spef \
 	  B0_DRC_BASE=$(B0)/$(1)/reports/b0_start_drc_a0.rpt B0_DRC_SWAPPED=$(B0)/$(1)/reports/b0_start_drc_b0.rpt \
 	  B0_ROUTE_RULES=eco/b0/new_route.tcl openroad -no_init -no_splash -exit $(SCRIPTS)/b0_reroute.tcl
-	@$(RUN) $(B0)/$(1)/logs/5_1_start_drc.log env $(call b0_env,$(1)) B0_DRC_DB=$(B0)/$(1)/5_2_route.odb \
-	  B0_DRC_REPORT=$(B0)/$(1)/reports/b0_start_drc_final.rpt B0_DRC_BASE=$(B0)/$(1)/reports/b0_start_drc_a0.rpt \
-	  openroad -no_init -no_splash -exit $(SCRIPTS)/b0_drc.tcl
+	@env $(call b0_env,$(1)) RUN=$(RUN) SCRIPTS=$(SCRIPTS) $(SCRIPTS)/b0_settle.sh $(B0)/$(1) $(B0)/$(1)/reports/b0_start_drc_a0.rpt
 endef
 
 # The B0 constraints are made again on every run and replaced only where their content changes.

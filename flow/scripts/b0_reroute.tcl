@@ -9,13 +9,19 @@ source $::env(B0_ROUTE_RULES)
 # signal nets of every checker marker that A0's layout did not have lose
 # their wires and are routed again among their guided neighbours
 # (eco/b0/new_route.tcl). A0's parasitics stand where nothing is routed.
-load_checkpoint $build_dir/5_1_swapped.odb
+# A later pass (b0_settle.sh) starts from the rerouted database
+# (B0_REROUTE_IN) and routes again only the nets of the markers that the
+# check after the last pass found (B0_REROUTE_PIN_NETS=0).
+set reroute_in [expr {[info exists ::env(B0_REROUTE_IN)] ? $::env(B0_REROUTE_IN) : "$build_dir/5_1_swapped.odb"}]
+load_checkpoint $reroute_in
 set_level_layers
 
 set touched [dict create]
-foreach name [split [read_text $reports_dir/b0_start_pin_nets.txt] \n] {
-  if {$name ne ""} {
-    dict set touched $name [[block] findNet $name]
+if {![info exists ::env(B0_REROUTE_PIN_NETS)] || $::env(B0_REROUTE_PIN_NETS)} {
+  foreach name [split [read_text $reports_dir/b0_start_pin_nets.txt] \n] {
+    if {$name ne ""} {
+      dict set touched $name [[block] findNet $name]
+    }
   }
 }
 set pin_count [dict size $touched]
