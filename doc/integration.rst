@@ -10,9 +10,9 @@ registers and their rules are in :doc:`interface`, and the function in
 :doc:`spec`.
 
 The cluster is not yet signed off as a whole (see `Known limits and open
-items`_). Revision A0 has SIGNOFF PASS at every level in run G3, whose
-partitions keep the floorplans of run F4; geometry of the top is that of run
-F6 unless a figure names run G3. Every timing, power and
+items`_). Revision A0 has SIGNOFF PASS at every level on the core-reset fix
+in run G5, whose partitions keep the floorplans of run F4; geometry of the
+top is that of run F6 unless a figure names a later run. Every timing, power and
 IR figure rests on the typical-only SRAM model and is an estimate.
 
 Outlines
@@ -335,7 +335,11 @@ level's reference register (``at_mean_arrival``, the register nearest the
 mean clock arrival of the level's registers), not from the ``core_clk``
 pin. Every minimum is 0. Every input is driven by a ``BUFx4_ASAP7_75t_R``
 and every output loaded with 10 fF. The same figures stand in the SDC of each
-mode and in the sign-off configuration's port rows.
+mode and in the sign-off configuration's port rows. At the top, every output
+port but the scan outputs is driven by a buffer of its own on the nearest free
+site to its pin, whose net to the pin stays a few microns long; the scan
+outputs are driven by the last flop of their chain, which the scan stitch
+orders to end near the port.
 
 .. list-table:: rxe_cluster
    :header-rows: 1
@@ -601,34 +605,25 @@ only added or resized. Its targets are:
 - at most 2% of each level's cells moved by legalization
 - hold buffers at most 10% of each level's cell area
 
-We have run B0 on the lane (SIGNOFF PASS in run G3, again on commit
-60b69e5 with the same layout: setup +89.4 ps, hold +3.3 ps at 10 ps of
-uncertainty, 0.18% of instances changed, 0.07% moved) and on the store
-(SIGNOFF PASS in run G3 on commit ab30ce6: setup +22.7 ps, hold +4.2 ps at
-10 ps of uncertainty, 0.80% of instances changed, 0.32% moved; 48 cells
-added and 112 resized; no data pin over 75 ps at SS, TT or FF). Both were
-built and signed off again on the core-reset fix in run G4, with the same
-figures. Both
-partitions' B0 views (LEF, and Liberty at SS, TT and FF) come from those
-databases. The top's B0 ECO ran on them in run G3 and passes flat timing
-across them (setup +8.0 ps at SS, hold +1.3 ps at FF with B0's 10 ps of
-hold uncertainty), but it is not signed off: its database carries the
-partitions' A0 abstracts, against which it was routed, and one pin (the
-store's ``ctx_req_data[55]`` from lane 0) stands at 75.3 to 75.8 ps
-(README, open items).
+On the core-reset fix, both partitions' B0 ECOs pass sign-off (run G5):
+the lane at setup +89.4 ps and hold +3.3 ps with 10 ps of hold
+uncertainty, 0.18% of instances changed and 0.07% moved; the store at
++22.7 ps and +4.2 ps, 0.80% and 0.32%, with no data pin over 75 ps at SS,
+TT or FF. Both partitions' B0 views (LEF, and Liberty at SS, TT and FF) come
+from those databases. The top's B0 ECO is not built on the fix: its start on
+the B0 partitions' masters stopped at its router check (README, open
+items), so there is no B0 top database, equivalence proof or sign-off run of
+the top yet.
 The B0 pre-count of each level stands in the README under Targets and
 results.
 
 Known limits and open items
 ---------------------------
 
-- The cluster is not signed off as a whole. On the core-reset fix (run G4)
-  both partitions pass sign-off for A0 and B0, and the top's A0 fails only
-  on two output ports over 100 ps (``cfg_bvalid`` 135.8 ps and
-  ``cfg_rdata[4]`` 113.5 ps at SS). On the RTL before the fix, A0 passed
-  sign-off at every level in run G3 (the top: setup +10.4 ps, hold +7.1 ps,
-  0 transition misses, DRC, LVS, IR and the routing rules). The top's B0 is
-  not signed off yet (see `Revision B0`_).
+- The cluster is not signed off as a whole. On the core-reset fix (run G5)
+  every level passes sign-off for A0 (the top: setup +2.9 ps, hold +7.0 ps,
+  no transition over 100 ps), and both partitions pass for B0;
+  the top's B0 is not built yet (see `Revision B0`_).
 - The top's view of a partition models its clock pin as one lumped
   capacitance, so the top reads a partition's outputs a few picoseconds late
   for hold (3.1 ps on run G3's third pass). Flat timing is the check of

@@ -409,6 +409,26 @@ placement. The records below the table give the cause and fix of each.
      - 0 (router)
      - not read
      - :doc:`g4_release_run`
+   * - G5
+     - all levels
+     - release run in a clean clone on run G4's build (partitions' A0 up to date by their signatures): the top rebuilt with the output buffers beside their pins, 0 transition misses after routing, SIGNOFF PASS rxe_cluster (setup +2.9 ps, hold +7.0 ps), flat timing passes; both partitions SIGNOFF PASS for A0 and, built again, for B0; the top's B0 start stopped at its router check (6 new markers on one net)
+     - top +2.9 (sign-off, SS)
+     - 0
+     - top +7.0 (sign-off, FF)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 4,134 (top)
+     - :doc:`g5_release_run`
+   * - X22
+     - rxe_cluster
+     - scratch, eight threads: the top's placement on commit 36c4b59 from run G5's floorplan: 93 output buffers placed at most 3.95 um from their pins, every output port's driver within 4.0 um after placement (run G4: 28 of 103 over 20 um); setup -30.2 ps at placement (run G4: -30.6 ps)
+     - -30.2 (placement, SS)
+     - not read
+     - not run
+     - not read
+     - not run
+     - 3,463
+     - :doc:`g5_release_run`
    * - X1
      - rxe_context_store
      - the store from RTL to views on eight threads in a second clean clone of commit 7ab9ee0: every database, view and the layout the same as run G3's on four threads; 4,821 s against 6,800 s

@@ -5,20 +5,27 @@ rxe_cluster,bench_one_flow_bytes_per_cycle,0.475
 rxe_cluster,bench_scan_gbps,25.6
 rxe_cluster,bench_window_end_ns,84485
 rxe_cluster,bench_window_start_ns,79477.5
-rxe_cluster,cell_area_um2,4163.45
+rxe_cluster,cell_area_um2,4134.33
 rxe_cluster,core_area_um2,93344.9
 rxe_cluster,die_area_um2,94688.9
 rxe_cluster,excepted_endpoints,20
 rxe_cluster,exceptions,14
-rxe_cluster,hold_slack_ns,0.00702
+rxe_cluster,hold_slack_ns,0.007039
 rxe_cluster,max_delays_ns,1.25
 rxe_cluster,multicycles,3
 rxe_cluster,period_ns,1.25
-rxe_cluster,power_mw,123.581
-rxe_cluster,setup_slack_ns,0.006176
+rxe_cluster,power_mw,123.505
+rxe_cluster,setup_slack_ns,0.002949
 rxe_cluster,synth_cells,18098
 rxe_cluster,timed_endpoints,18010
-rxe_cluster,wire_length_um,348253
+rxe_cluster,wire_length_um,350198
+rxe_cluster_b0,bench_cycles,67817
+rxe_cluster_b0,bench_nine_flows_bytes_per_cycle,3.232
+rxe_cluster_b0,bench_one_flow_bytes_per_cycle,0.475
+rxe_cluster_b0,bench_scan_gbps,25.6
+rxe_cluster_b0,bench_window_end_ns,84485
+rxe_cluster_b0,bench_window_start_ns,79477.5
+rxe_cluster_b0,synth_cells,18098
 rxe_context_store,bench_cycles,67817
 rxe_context_store,bench_nine_flows_bytes_per_cycle,3.232
 rxe_context_store,bench_one_flow_bytes_per_cycle,0.475
