@@ -233,8 +233,10 @@ b0_top_rules = $(if $(filter rxe_cluster,$(1)),eco/b0/rxe_cluster_rules.tcl $(SC
 # The top's start takes the B0 partitions' masters (b0_start.tcl), and the
 # router's checker reads A0's layout and the swapped one, each in a session
 # of its own (b0_drc.tcl); the nets at changed pins and new markers are routed
-# again (b0_reroute.tcl), and the result may hold no marker that A0 had not;
-# where it does, those markers' nets are routed again (b0_settle.sh).
+# again (b0_reroute.tcl), and the result may hold no marker between nets or
+# blocks that A0 had not (new markers on one net alone are left to the B0
+# sign-off DRC); where it does, those markers' nets are routed again
+# (b0_settle.sh).
 b0_start_rules = $(if $(filter rxe_cluster,$(1)),$(SCRIPTS)/corners.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/checker.tcl $(SCRIPTS)/b0_drc.tcl \
   $(SCRIPTS)/b0_reroute.tcl $(SCRIPTS)/b0_settle.sh eco/b0/new_route.tcl)
 define b0_partition_masters

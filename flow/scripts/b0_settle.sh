@@ -1,16 +1,11 @@
 #!/usr/bin/env bash
 # B0 START OF THE TOP: THE CHECK AFTER THE REROUTE, AND PASSES AGAIN
 # The router's checker reads the rerouted database in a session of its own
-# (b0_drc.tcl against A0's markers). Where it finds markers that A0's layout
-# did not have, the nets that they name are routed again from that database
+# (b0_drc.tcl against A0's markers; checker_judge_new in checker.tcl decides).
+# Where it finds markers between nets or blocks that A0's layout did not
+# have, the nets that they name are routed again from that database
 # (b0_reroute.tcl with B0_REROUTE_IN and no pin nets) and the database is
 # checked again, up to B0_SETTLE_PASSES checks; the last check decides.
-# Run G5: the first reroute of the top's 111 nets ended with 0 router
-# violations, and the check after it found 6 markers that A0 had not on M3
-# (five on tbl_ctx_rsp_rdata[49] just outside the store's north edge, one on
-# net19072 in the band). A second route of those two nets, again with 0
-# router violations, left the same 6: these passes do not clear them, and
-# the start fails on them.
 # Arguments: the level's B0 folder and A0's marker report. Environment: as
 # for b0_drc.tcl and b0_reroute.tcl, and RUN (run_stage.sh) and SCRIPTS.
 set -euo pipefail

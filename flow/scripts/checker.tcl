@@ -35,3 +35,44 @@ proc checker_new_markers {base file} {
   }
   return $new
 }
+
+# A marker whose sources are one net and nothing else: a rule of that net
+# against its own shapes (end of line, spacing between its own segments and
+# via enclosures). A marker between two nets, or a net and a block or
+# instance, names both.
+proc checker_same_net {marker} {
+  if {![regexp {\n\s*srcs:([^\n]*)} $marker -> sources]} {
+    error "checker: a marker has no sources: [string range $marker 0 200]"
+  }
+  set words [regexp -all -inline {\S+} $sources]
+  return [expr {[llength $words] == 1 && [string match net:* [lindex $words 0]]}]
+}
+
+# B0 START: A MARKER THAT THE BASE REPORT DOES NOT HAVE
+# fails, unless it names one net alone (checker_same_net). The checker flags
+# such same-net geometry at stacked vias and short segments that the router's
+# own last pass leaves as clean: A0's top in run G5 carried 89 such markers
+# (70 on M3) beside 24 between two nets, and its GDS passed the sign-off DRC
+# deck, which judges the merged shapes. New same-net markers are written to
+# same_net_file and left to the B0 level's sign-off DRC; a new marker between
+# two nets, or a net and a block or instance, stops the start. Returns the
+# count of new same-net markers.
+proc checker_judge_new {base file same_net_file} {
+  set same_net {}
+  set others {}
+  foreach marker [checker_new_markers $base $file] {
+    if {[checker_same_net $marker]} {
+      lappend same_net $marker
+    } else {
+      lappend others $marker
+    }
+  }
+  set channel [open $same_net_file w]
+  puts -nonewline $channel [join $same_net \n]
+  close $channel
+  if {[llength $others] > 0} {
+    error "b0 start: the checker finds [llength $others] markers between nets or blocks that A0 did not have\
+      ($file):\n[join [lrange $others 0 4] \n]"
+  }
+  return [llength $same_net]
+}

@@ -67,6 +67,47 @@ foreach iterm [$first getITerms] {
 }
 expect_error "unconnected supply pin" {check_supply_pins}
 
+# B0 START'S CHECKER JUDGEMENT (synthetic reports in the router's format)
+source $::env(FLOW_DIR)/scripts/checker.tcl
+proc selftest_report {file entries} {
+  set channel [open $file w]
+  foreach {type sources box} $entries {
+    puts $channel "violation type: $type\n\tsrcs: $sources\n\tbbox = $box on Layer M3"
+  }
+  close $channel
+}
+set base_entries {
+  "Metal Spacing" "net:a" "(1.0000, 2.0000) - (1.0180, 2.0080)"
+  "Metal Spacing" "net:b net:c" "(3.0000, 2.0000) - (3.0180, 2.0080)"
+}
+selftest_report $scratch/checker_base.rpt $base_entries
+selftest_report $scratch/checker_same.rpt [concat $base_entries {
+  "Lef58EolKeepOut" "net:d" "(5.0000, 2.0000) - (5.0180, 2.0080)"
+}]
+selftest_report $scratch/checker_two.rpt [concat $base_entries {
+  "Metal Spacing" "net:d net:e" "(5.0000, 2.0000) - (5.0180, 2.0080)"
+}]
+selftest_report $scratch/checker_block.rpt [concat $base_entries {
+  "Metal Spacing" "inst:u_block net:d" "(5.0000, 2.0000) - (5.0180, 2.0080)"
+}]
+expect_pass "b0 checker markers" {
+  if {[checker_judge_new $scratch/checker_base.rpt $scratch/checker_same.rpt $scratch/checker_same.txt] != 1} {
+    error "the new same-net marker was not counted"
+  }
+}
+expect_error "new marker between two nets" {
+  checker_judge_new $scratch/checker_base.rpt $scratch/checker_two.rpt $scratch/checker_two.txt
+}
+expect_error "new marker between a net and a block" {
+  checker_judge_new $scratch/checker_base.rpt $scratch/checker_block.rpt $scratch/checker_block.txt
+}
+set broken [open $scratch/checker_unread.rpt w]
+puts $broken "violation type: Metal Spacing\n\tsrcs: net:a\n\tbbox = unreadable"
+close $broken
+expect_error "unreadable checker report" {
+  checker_judge_new $scratch/checker_base.rpt $scratch/checker_unread.rpt $scratch/checker_unread.txt
+}
+
 puts "selftest: $passes passed, $failures failed"
 if {$failures > 0} {
   exit 1
