@@ -258,6 +258,22 @@ $(B0_SDC)/.made: FORCE
 $(foreach level,$(LEVELS),$(call b0_sdc_files,$(level)) $(call b0_repair_sdc_files,$(level))): $(B0_SDC)/.made
 	@:
 
+# The top's B0 repair rounds write 5_3_rounds.odb, and its data-pin step
+# (b0_data_mend.sh with eco/b0/rxe_cluster_data_rules.tcl) takes the pins
+# outside the clock network that the rounds' constraints do not reach to
+# 75 ps, as the B0 check judges them, and writes 5_3_repair.odb.
+b0_rounds_db = $(B0)/$(1)/$(if $(filter rxe_cluster,$(1)),5_3_rounds,5_3_repair).odb
+
+$(B0)/rxe_cluster/sig/data.sig: FORCE $(call b0_routed_views,rxe_cluster) $(B0_SDC)/.made
+	@$(STAMP) $@ THREADS=$(call level_threads,rxe_cluster) REPAIR_MARGINS=0 $(SCRIPTS)/b0_data_mend.sh $(SCRIPTS)/repair.tcl \
+	  $(SCRIPTS)/repair_report.tcl $(SCRIPTS)/judge.tcl $(SCRIPTS)/eco.tcl $(SCRIPTS)/mend.tcl $(SCRIPTS)/mend_split.tcl eco/b0/repair_rules.tcl \
+	  eco/b0/rxe_cluster_data_rules.tcl $(corner_scripts) $(call odb_scripts,rxe_cluster) $(call b0_repair_sdc_files,rxe_cluster) \
+	  $(call b0_view_files,rxe_cluster) $(call b0_top_rules,rxe_cluster)
+
+$(B0)/rxe_cluster/5_3_repair.odb: $(B0)/rxe_cluster/5_3_rounds.odb $(B0)/rxe_cluster/sig/data.sig
+	@$(RUN) $(B0)/rxe_cluster/logs/5_3_data.log env $(call b0_repair_env,rxe_cluster) REPAIR_MARGINS=0 \
+	  REPAIR_RULES=eco/b0/rxe_cluster_data_rules.tcl $(SCRIPTS)/b0_data_mend.sh
+
 define b0_rules
 $(B0)/$(1)/sig/start.sig: FORCE $(call b0_routed_views,$(1))
 	@$(STAMP) $$@ THREADS=$(call level_threads,$(1)) $(SCRIPTS)/b0_start.tcl $(call odb_scripts,$(1)) \
@@ -283,8 +299,9 @@ $(B0)/$(1)/5_2_route.odb: $(BUILD)/$(1)/6_final.odb $(B0)/$(1)/sig/start.sig
 	  openroad -no_init -no_splash -exit $(SCRIPTS)/b0_start.tcl
 	$(if $(filter rxe_cluster,$(1)),$(call b0_partition_masters,$(1)))
 
-$(B0)/$(1)/5_3_repair.odb: $(B0)/$(1)/5_2_route.odb $(B0)/$(1)/sig/repair.sig
+$(call b0_rounds_db,$(1)): $(B0)/$(1)/5_2_route.odb $(B0)/$(1)/sig/repair.sig
 	@$(RUN) $(B0)/$(1)/logs/5_3_repair.log env $(call b0_repair_env,$(1)) $(call b0_repair,$(1)) $(SCRIPTS)/repair.sh
+	$(if $(filter rxe_cluster,$(1)),@mv $(B0)/$(1)/5_3_repair.spef $(B0)/$(1)/5_3_rounds.spef && mv $(B0)/$(1)/5_3_repair.odb $(B0)/$(1)/5_3_rounds.odb)
 
 $(B0)/$(1)/6_final.odb: $(B0)/$(1)/5_3_repair.odb $(B0)/$(1)/sig/finish.sig
 	@$(RUN) $(B0)/$(1)/logs/6_finish.log env $(call b0_env,$(1)) openroad -no_init -no_splash -exit $(SCRIPTS)/finish.tcl
