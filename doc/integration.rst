@@ -9,10 +9,10 @@ divider and reset synchronizers) fills the band between them. Ports,
 registers and their rules are in :doc:`interface`, and the function in
 :doc:`spec`.
 
-The cluster is not yet signed off as a whole (see `Known limits and open
-items`_). Revision A0 has SIGNOFF PASS at every level on the core-reset fix
-in run G5, whose partitions keep the floorplans of run F4; geometry of the
-top is that of run F6 unless a figure names a later run. Every timing, power and
+The cluster is signed off at every level for revisions A0 and B0 on the
+core-reset fix: A0 and the partitions' B0 in run G5, the top's B0 in run
+G6. The partitions keep the floorplans of run F4; geometry of the top is
+that of run F6 unless a figure names a later run. Every timing, power and
 IR figure rests on the typical-only SRAM model and is an estimate.
 
 Outlines
@@ -610,20 +610,20 @@ the lane at setup +89.4 ps and hold +3.3 ps with 10 ps of hold
 uncertainty, 0.18% of instances changed and 0.07% moved; the store at
 +22.7 ps and +4.2 ps, 0.80% and 0.32%, with no data pin over 75 ps at SS,
 TT or FF. Both partitions' B0 views (LEF, and Liberty at SS, TT and FF) come
-from those databases. The top's B0 ECO is not built on the fix: its start on
-the B0 partitions' masters stopped at its router check (README, open
-items), so there is no B0 top database, equivalence proof or sign-off run of
-the top yet.
+from those databases. The top's B0 ECO on those
+partitions passes sign-off (run G6): setup +2.4 ps and hold +7.0 ps with
+10 ps of hold uncertainty, proved equivalent to the RTL, 1.45% of instances
+added or resized and none moved, no data pin over 75 ps at SS, TT or FF.
 The B0 pre-count of each level stands in the README under Targets and
 results.
 
 Known limits and open items
 ---------------------------
 
-- The cluster is not signed off as a whole. On the core-reset fix (run G5)
-  every level passes sign-off for A0 (the top: setup +2.9 ps, hold +7.0 ps,
-  no transition over 100 ps), and both partitions pass for B0;
-  the top's B0 is not built yet (see `Revision B0`_).
+- Hold across the partitions' edges of the B0 top is thin: flat timing reads
+  +1.3 ps at FF with B0's 10 ps of hold uncertainty (run G6), against
+  +7.0 ps in the sign-off run, which times the partitions through their
+  views.
 - The top's view of a partition models its clock pin as one lumped
   capacitance, so the top reads a partition's outputs a few picoseconds late
   for hold (3.1 ps on run G3's third pass). Flat timing is the check of

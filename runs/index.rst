@@ -429,6 +429,26 @@ placement. The records below the table give the cause and fix of each.
      - not run
      - 3,463
      - :doc:`g5_release_run`
+   * - G6
+     - rxe_cluster (B0)
+     - the top's B0 ECO on run G5's A0 top and B0 partitions, in run G5's clone and build: start on the B0 partitions' masters (111 nets rerouted, 0 router violations; 6 new checker markers on one net each, left to the sign-off DRC), four repair rounds, then the data-pin step (11 pins over 75 ps outside the repair constraints' reach mended in two rounds); the project's B0 check passes (1.45% changed, 0 moved, 0 data pins over 75 ps); SIGNOFF PASS rxe_cluster_b0 (setup +2.4 ps, hold +7.0 ps), flat timing of the B0 top passes, ``make handoff`` passes
+     - top +2.4 (flow, SS)
+     - 0
+     - top +7.0 (flow, FF)
+     - 0
+     - 0 (router); sign-off DRC pass
+     - 4,197 (top)
+     - :doc:`g6_b0_top`
+   * - X23
+     - rxe_cluster
+     - scratch: the router's checker in four boxes around A0's checker markers on run G5's A0 top (two threads each) read the same markers again, so they do not come from the checker's tiles; each names one net alone
+     - not read
+     - not read
+     - not read
+     - not read
+     - the same markers
+     - not read
+     - :doc:`g6_b0_top`
    * - X1
      - rxe_context_store
      - the store from RTL to views on eight threads in a second clean clone of commit 7ab9ee0: every database, view and the layout the same as run G3's on four threads; 4,821 s against 6,800 s

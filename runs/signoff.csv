@@ -19,13 +19,28 @@ rxe_cluster,setup_slack_ns,0.002949
 rxe_cluster,synth_cells,18098
 rxe_cluster,timed_endpoints,18010
 rxe_cluster,wire_length_um,350198
+rxe_cluster_b0,b0_changed_pct,1.43426
+rxe_cluster_b0,b0_moved_pct,0.419481
 rxe_cluster_b0,bench_cycles,67817
 rxe_cluster_b0,bench_nine_flows_bytes_per_cycle,3.232
 rxe_cluster_b0,bench_one_flow_bytes_per_cycle,0.475
 rxe_cluster_b0,bench_scan_gbps,25.6
 rxe_cluster_b0,bench_window_end_ns,84485
 rxe_cluster_b0,bench_window_start_ns,79477.5
+rxe_cluster_b0,cell_area_um2,4196.84
+rxe_cluster_b0,core_area_um2,93344.9
+rxe_cluster_b0,die_area_um2,94688.9
+rxe_cluster_b0,excepted_endpoints,20
+rxe_cluster_b0,exceptions,14
+rxe_cluster_b0,hold_slack_ns,0.007016
+rxe_cluster_b0,max_delays_ns,1.25
+rxe_cluster_b0,multicycles,3
+rxe_cluster_b0,period_ns,1.25
+rxe_cluster_b0,power_mw,123.545
+rxe_cluster_b0,setup_slack_ns,0.002385
 rxe_cluster_b0,synth_cells,18098
+rxe_cluster_b0,timed_endpoints,18010
+rxe_cluster_b0,wire_length_um,350752
 rxe_context_store,bench_cycles,67817
 rxe_context_store,bench_nine_flows_bytes_per_cycle,3.232
 rxe_context_store,bench_one_flow_bytes_per_cycle,0.475

@@ -6,11 +6,11 @@ The RXE cluster scans network payload for bounded-repetition regular expressions
 
 ## Status
 
-The design is **not signed off** as a whole: the top's B0 is not built on the core-reset fix. The release run G5 ([runs/g5_release_run.rst](runs/g5_release_run.rst); the steps of `make signoff RECORD=1` in a clean clone of commit ceb18ff, brought to 9f499c2 and then 03be0c1 as its record says; the partitions' A0 sign-off runs read the clone at ceb18ff and the others at 9f499c2, which differ only in the top's level file and the top's rows of `signoff/pending`) carries the RTL fix of the one-edge core reset (commit 2f3a104, run B2) at every level:
+The design is **signed off** at every level for both revisions, on the core-reset fix, and no row stands in `signoff/pending`. No ECO script or metal patch stands outside the flow: every change below is built by make. The release run G5 ([runs/g5_release_run.rst](runs/g5_release_run.rst); the steps of `make signoff RECORD=1` in a clean clone of commit ceb18ff, brought to 9f499c2 and then 03be0c1 as its record says) built A0 at every level and B0 of both partitions on the RTL fix of the one-edge core reset (commit 2f3a104, run B2); run G6 ([runs/g6_b0_top.rst](runs/g6_b0_top.rst), in run G5's clone and build, brought to commit 03636bd) built the top's B0 on them:
 
-- **SIGNOFF PASS** `rxe_lane` (setup +92.2 ps, hold +6.3 ps), `rxe_context_store` (+22.1 ps, +9.1 ps), `rxe_lane_b0` (+89.4 ps, +3.3 ps at B0's 10 ps of hold uncertainty, 0.18% of instances changed) and `rxe_context_store_b0` (+22.7 ps, +4.2 ps, 0.80%).
-- **SIGNOFF PASS** `rxe_cluster`, the top's A0 (29 passed, every timing, electrical, DRC on the 193 windows drawn, LVS, IR, routing, bench, coverage and mutant item in both modes at SS, TT and FF): setup +2.9 ps at SS, hold +7.0 ps at FF, no transition over 100 ps, IR 0.99%, power 123.50 mW (an estimate). Each output port but the scan outputs now has its buffer on the nearest free site to its pin (commit ceb18ff), which removes the cause of run G4's two output ports over 100 ps. Flat timing of the cluster passes (setup +2.9 ps at SS, hold +4.7 ps at FF, port-register skew at most 39.3 ps), as do the project's own A0 checks that were run (see run G5's record).
-- The top's B0 ECO started on the B0 partitions' masters, routed the 111 nets at changed pins and new router markers to 0 violations, and then stopped at its own check: 6 router checker markers that A0 had not, on M3, five on `tbl_ctx_rsp_rdata[49]` just outside the store's north edge (four Lef58EolKeepOut, one metal spacing) and one end-of-line spacing on `net19072` in the band. Commit 03be0c1 routes the nets of such markers again and checks again; in run G5 both nets were routed again (0 router violations) and the check found the same 6 markers, so a new route alone does not clear them. The B0 store's pin of `tbl_ctx_rsp_rdata[49]` on M5 reaches 0.34 um deeper into the store than A0's (its inner rectangle from y 126.949 to 126.613 um in the store's frame), and the markers sit on M3 just outside the store's north edge; not traced further. It has no database, equivalence proof, sign-off run or B0 check on the fix, and `make handoff` was not run; both stand in `signoff/pending`.
+- **SIGNOFF PASS** `rxe_lane` (setup +92.2 ps, hold +6.3 ps), `rxe_context_store` (+22.1 ps, +9.1 ps), `rxe_lane_b0` (+89.4 ps, +3.3 ps at B0's 10 ps of hold uncertainty, 0.18% of instances changed) and `rxe_context_store_b0` (+22.7 ps, +4.2 ps, 0.80%) (run G5).
+- **SIGNOFF PASS** `rxe_cluster`, the top's A0 (29 passed, every timing, electrical, DRC on the 193 windows drawn, LVS, IR, routing, bench, coverage and mutant item in both modes at SS, TT and FF): setup +2.9 ps at SS, hold +7.0 ps at FF, no transition over 100 ps, IR 0.99%, power 123.50 mW (an estimate). Each output port but the scan outputs has its buffer on the nearest free site to its pin (commit ceb18ff), which removes the cause of run G4's two output ports over 100 ps. Flat timing of the cluster passes (setup +2.9 ps at SS, hold +4.7 ps at FF, port-register skew at most 39.3 ps) (run G5).
+- **SIGNOFF PASS** `rxe_cluster_b0`, the top's B0 (30 passed, the equivalence proof against the RTL and A0's netlist, DRC on the 193 windows drawn, LVS and every timing item in both modes at SS, TT and FF): setup +2.4 ps at SS, hold +7.0 ps at FF with 10 ps of hold uncertainty, IR 0.99%, power 123.55 mW (an estimate). Its start on the B0 partitions' masters leaves 6 router checker markers that each name one net alone to this DRC (commit 5767d32); its data-pin step (commit a5e4cf1, rounds in 03636bd) takes the pins outside the clock network that the B0 repair constraints do not reach to 75 ps. The project's B0 check passes (465 instances added or resized, 1.45% of A0's cells, 0 moved, 0 data pins over 75 ps at every corner in both modes, hold buffers 5.76%), flat timing of the B0 top passes (setup +2.4 ps at SS, hold +1.3 ps at FF in both modes, port-register skew at most 40.1 ps) and `make handoff` wrote A0 and B0 of every level (run G6).
 
 ## Targets and results
 
@@ -24,15 +24,15 @@ Every timing and power figure rests on the typical-only SRAM model, so it is an 
 | uncertainty | 40 ps setup, 5 ps hold (10 ps for B0) | in every SDC; B0's copies come from `eco/b0/sdc.patch` | |
 | B0 ECO, lane | hold 10 ps, 75 ps on data nets, setup met, at most 3% added or resized and 2% moved, hold buffers at most 10% | SIGNOFF PASS `rxe_lane_b0`: setup +89.4 ps, hold +3.3 ps, 0.18% of instances changed, 0.07% moved; the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF, hold buffers 5.90%) | G5 |
 | B0 ECO, store | as for the lane | SIGNOFF PASS `rxe_context_store_b0`: setup +22.7 ps, hold +4.2 ps, 0.80% of instances changed, 0.32% moved; 514, 24, 10, then 0 data pins over 75 ps at SS in four rounds; the project's B0 check passes (0 data pins over 75 ps at SS, TT and FF, hold buffers 7.41%) | G5 |
-| B0 ECO, top | as for the lane | not built on the core-reset fix: the B0 start on the B0 partitions' masters stopped at its router check (6 new checker markers on two nets), so there is no B0 top, equivalence proof or sign-off run; in `signoff/pending` | G5 |
+| B0 ECO, top | as for the lane | SIGNOFF PASS `rxe_cluster_b0`: setup +2.4 ps, hold +7.0 ps, equivalent to the RTL, goals 1.43% changed and 0.42% moved (sign-off's count); the project's B0 check passes (465 instances added or resized, 1.45%, 0 moved; 0 data pins over 75 ps at SS, TT and FF in both modes; hold buffers 5.76%) | G6 |
 | port budgets | ingress 440/500 ps, match 625/500 ps, AXI4-Lite 1,125 ps | in `flow/sdc/rxe_cluster.sdc`, passed by `signoff --early` | CI |
-| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses; top 0 misses (sign-off, SS, TT and FF in both modes) | G5 |
-| hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.49%, top 5.45% (layout check) | G5 |
+| max transition | 100 ps (75 ps on data nets for B0) | lane and store 0 misses; top 0 misses (sign-off, SS, TT and FF in both modes); B0 at every level 0 data pins over 75 ps at SS, TT and FF (B0 check) | G5, G6 |
+| hold buffers | at most 8% of cell area (10% for B0) | lane 5.90%, store 7.49%, top 5.45% (layout check); B0: lane 5.90%, store 7.41%, top 5.76% (B0 check) | G5, G6 |
 | B0 pre-count | 3% of instances | lane 24 of 587, store 149 of 595, top 210 of 964 changes | G5 |
 | SLVT cells | at most 25% | lane 3.77%, store 5.06%, top 6.75% of cells | G5 |
 | starting utilization | lane 52%, store 50% | lane 53.1%, store 51.8%; top 77.2% over its L (80,358 um2 of core, partitions counted as macros) | P1, P2, G5 |
 | plain channels at the top | at most 12 um | 11.98, 9.98 and 9.99 um (layout check); the dispatcher band (27 um) is the marked band for top logic | G5 |
-| top's layout | a GDS and a whole sign-off run in both modes | SIGNOFF PASS `rxe_cluster` (commit 9f499c2): DRC passes on the 193 windows drawn, LVS, IR, the routing rule item and every design check pass | G5 |
+| top's layout | a GDS and a whole sign-off run in both modes | SIGNOFF PASS `rxe_cluster` (commit 9f499c2): DRC passes on the 193 windows drawn, LVS, IR, the routing rule item and every design check pass; B0: SIGNOFF PASS `rxe_cluster_b0` (commit 03636bd), DRC on the 193 windows drawn, LVS, IR and every design check pass | G5, G6 |
 | skew at port registers | within 5% of the period (62.5 ps) of the mean of all port registers (flat timing, func mode) | top 26.0 ps at FF, 39.3 ps at SS; lanes 10.2 to 29.6 ps, store 7.6 to 12.1 ps (flat timing) | G5 |
 | routing layers | partitions M1 to M6, top M1 to M7 | held by the flow and by `flow/checks/targets.tcl` | P1 |
 | static IR drop | at most 3% per rail (1.5% per level) | lane 0.34%, store 0.33%; top 0.99% (sign-off) | G5 |
@@ -53,15 +53,16 @@ RTL freeze is declared at commit 736e93c. From there an RTL change needs a reaso
 
 ## Open items
 
-- The top's B0 ECO is open (see Status). Its start on the B0 partitions' masters (commit 826174e) met, on the real top, a check that the router's own last pass did not: commit 03be0c1 routes the nets of such markers again and checks again, which did not clear them (see Status). Next: trace the markers against the B0 store's abstract at that pin (its pin and the obstructions that `views.tcl` merges into it and covers), then the B0 top's repair, its sign-off run with the equivalence proof, `make b0-check-rxe_cluster`, flat timing of the B0 top and `make handoff`.
-- The output buffers beside their pins and the mend's cut of a long single-load wire into 40 um segments (commit ceb18ff) are the fix for run G4's two output ports over 100 ps. In run G5 no transition miss reached the repair after routing, so the mend's segments have not yet run in a repair round; a scratch session on run G4's routed top showed the repeaters they insert (three on `cfg_bvalid`'s 149 um, about 37 um apart, chained from driver to load), without routing them.
+- The B0 start of the top leaves to the sign-off DRC the router checker's new markers that name one net alone (commit 5767d32): in run G6, 6 such markers on two nets, of the same kind as the 89 that A0's layout carries and whose GDS passed the sign-off DRC. A new marker between two nets, or between a net and a block, still stops the start.
+- The data-pin step after the B0 repair rounds (commit a5e4cf1) runs at the top only. The B0 repair constraints' 75 ps on data paths reaches only pins with a clocked arrival, and the project's B0 check judges every pin outside the clock network; the partitions' B0 checks pass at every corner, so their stages keep the rounds alone.
+- The mend's cut of a long single-load wire into segments of at most 40 um (commit ceb18ff) first ran in a real round in run G6's B0 repair (15 repeaters on 8 nets of 67 to 103 um). In the top's A0 (run G5) no transition miss reached the repair after routing, so the A0 layout does not exercise it.
 - The top times its partitions through their views, where a partition's clock pin is one lumped capacitance: the flow read hold on lane 3's outputs 3.1 ps better than flat timing (run G3), and the top's own clock tree reads 1 to 3% slower per stage in the flow's sessions than in flat timing (not traced). The top keeps 7 ps of hold after routing for it, and flat timing is the check of record for paths across a partition's edge.
 - The repair after routing routes only the nets whose pins changed (the top's A0 and the B0 ECOs) or every net again from its guides (the partitions' A0). The router still rips up some untouched neighbours in its later iterations (run F6: 63 untouched nets, four of them clock nets; run B0b: 286 of 20,211, three clock leaf nets). Holding the other wires is not written. A step costs 8 to 16 minutes at the top on twelve threads, since the router passes over the whole die.
 - The flow's stages before routing judge and repair with SS and FF in one session, with the SDC read before any parasitics, so the port budgets' reference register can differ from sign-off's; the repair after routing judges one corner a session as sign-off does (run J1). In the shift mode the flow's sessions leave 951 of the top's 3,770 registers without a `scan_clk` arrival (their clock gates' test enable is held at 1, which OpenSTA does not pass), so the reference register there differs from sign-off's by about 2 ps; hold after routing is repaired to 3 ps in the func mode for it. Flat timing judges the port registers' skew in the func mode only, for the same reason.
 - The top's setup after routing rests on repairing it to 45 ps on the estimates (`level_setup_margin`): in run F4, with 20 ps, the dispatcher's `record_flow` to `predecessor_chunk` path (27 logic levels) lost 37.8 ps from global route to the extracted layout. Without that margin the path calls for an RTL change (a pipeline stage or a shallower compare).
 - The top's routes may use free tracks over the partitions' upper layers (M5 and up; M1 to M4 are covered in the abstracts). Sign-off extracts flat, but the partitions' own views do not see that coupling.
 - The partitions' transition mend (`mend.tcl`) and their B0 rules take BUFx12f for the strongest buffer and would swap a stronger one down; only the top's rules (`mend_long.tcl`) keep it. No partition net has met it.
-- The B0 repair aims data nets at 75 ps through a data-path limit in its own constraint copies; sign-off would apply such a limit to the clock tree's first pins too, so the B0 sign-off configurations keep 100 ps and the project's B0 check (`make b0-check-LEVEL`) judges 75 ps on data pins.
+- The B0 repair aims data nets at 75 ps through a data-path limit in its own constraint copies (and, at the top, its data-pin step through the check's own rule); sign-off would apply such a limit to the clock tree's first pins too, so the B0 sign-off configurations keep 100 ps and the project's B0 check (`make b0-check-LEVEL`) judges 75 ps on every pin outside the clock network.
 - Full rate needs the source to send at least 47 other segments between two segments of one flow (for segments of 8 to 32 bytes) and no more than one match for every ten bytes of each segment. One flow sending back to back scans at about 0.46 byte a cycle with 32-byte segments, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes. Why the figures below full rate move with the odd or even cycle on which the bench starts (run B2) is not traced.
 - The bench run `reset_pulse` checks a one-edge `core_rst_n` with the source idle and busy, with one seed. It does not check a register access cut by that reset, `SCAN_BYTES` and the interrupts across it, or how soon `in_tready` rises after the initialization.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
@@ -97,7 +98,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level. A clean clone of commit 03be0c1 with an empty `HOME` passed in 2,844 s (47 minutes) at low priority beside the release run on a loaded machine (run G5's record); on an idle machine commit c9459f2 passed in 1,060 s.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level. A clean clone of commit 03636bd with an empty `HOME` passed in 1,394 s (23 minutes) at `nice 19` beside run G6 on a loaded machine (run G6's record); on an idle machine commit c9459f2 passed in 1,060 s.
 
 Other targets:
 
@@ -105,7 +106,7 @@ Other targets:
 |---|---|
 | `make rxe_lane-place` (or `-synth`, `-floorplan`, `-pdn`, `-abstract`, `-cts`, `-route`, `-repair`, `-finish`) | one level through one stage, in `build/LEVEL/`; `-finish` writes the GDS and, for a partition, its routed views |
 | `make signoff` | every level to GDS (A0), the B0 ECO of every level, `signoff run` on the partitions and then the top for both revisions, then the project's own checks and `make handoff` (`RECORD=1` writes `runs/signoff.csv`); it names every step that failed |
-| `make b0-finish-LEVEL` | the B0 timing ECO of one level on its routed A0 database, in `build/b0/LEVEL/` (GDS and, for a partition, views) |
+| `make b0-finish-LEVEL` | the B0 timing ECO of one level on its routed A0 database, in `build/b0/LEVEL/` (GDS and, for a partition, views); at the top, after the repair rounds, the data-pin step (`flow/scripts/b0_data_mend.sh`) |
 | `make signoff-LEVEL`, `make signoff-LEVEL_b0` | the whole `signoff run` of one level's A0 or B0 revision |
 | `make b0-check-LEVEL`, `make b0-faults` | the B0 targets that sign-off does not measure (cells added or resized and moved against A0, hold-buffer and SLVT shares, 75 ps on data pins at every corner in both modes), and their planted faults |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF under each corner's name (ASAP7 has one extraction rule set) and the SDC of each mode, for A0 and B0 at every level, in `build/handoff/` with a manifest |
