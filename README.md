@@ -53,7 +53,7 @@ RTL freeze is declared at commit 736e93c. From there an RTL change needs a reaso
 
 ## Open items
 
-- The B0 start of the top leaves to the sign-off DRC the router checker's new markers that name one net alone (commit 5767d32): in run G6, 6 such markers on two nets, of the same kind as the 89 that A0's layout carries and whose GDS passed the sign-off DRC. A new marker between two nets, or between a net and a block, still stops the start.
+- The B0 start of the top leaves to the sign-off DRC the router checker's new markers that name one net alone (commit 5767d32): in run G6, 6 such markers on two nets, of the same kind as the 89 that A0's layout carries; the GDS of A0 and of the B0 top passed the sign-off DRC with them, on the 193 windows that the deck drew. A new marker between two nets, or between a net and a block, still stops the start.
 - The data-pin step after the B0 repair rounds (commit a5e4cf1) runs at the top only. The B0 repair constraints' 75 ps on data paths reaches only pins with a clocked arrival, and the project's B0 check judges every pin outside the clock network; the partitions' B0 checks pass at every corner, so their stages keep the rounds alone.
 - The mend's cut of a long single-load wire into segments of at most 40 um (commit ceb18ff) first ran in a real round in run G6's B0 repair (15 repeaters on 8 nets of 67 to 103 um). In the top's A0 (run G5) no transition miss reached the repair after routing, so the A0 layout does not exercise it.
 - The top times its partitions through their views, where a partition's clock pin is one lumped capacitance: the flow read hold on lane 3's outputs 3.1 ps better than flat timing (run G3), and the top's own clock tree reads 1 to 3% slower per stage in the flow's sessions than in flat timing (not traced). The top keeps 7 ps of hold after routing for it, and flat timing is the check of record for paths across a partition's edge.
