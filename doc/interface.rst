@@ -321,6 +321,16 @@ state rather than zero. ACCESS_BUSY is set while an access is in progress.
 Because the port takes no other transfer until the write to ACCESS_COMMAND
 is answered, a read of STATUS never returns ACCESS_BUSY set.
 
+IDLE is a ``core_clk`` register. It follows the dispatcher and the scheduler
+one cycle late, and each lane's ``tbl_busy`` two cycles late. A lane raises
+``tbl_busy`` one cycle after a beat or a stage command reaches its input
+register, so a beat reaches IDLE through the lane three cycles after it
+reaches it through the dispatcher. A lone segment of one empty beat, taken at
+a ``core_clk`` edge while the cluster is idle, therefore clears IDLE after the
+first and second edges that follow, leaves it set after the third and fourth
+while its lane still writes the beat, and clears it again after the fifth.
+Any other segment keeps a slot staged, scanning or saving across that gap.
+
 SCAN_BYTES counts every byte that a lane's step unit consumes, and is read
 without stopping the scan. Two reads a known number of core cycles apart give
 the scan rate.

@@ -627,8 +627,9 @@ request at a time and waits for the response.
    * - tbl_busy
      - out
      - 1
-     - a slot scans, holds a staged segment, saves or restores, or a byte
-       is in the pipeline
+     - a beat or stage command is in the input register, a slot scans,
+       holds a staged segment, saves or restores, or a byte is in the
+       pipeline (registered)
    * - tbl_scanned
      - out
      - 1

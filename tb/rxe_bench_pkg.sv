@@ -594,6 +594,9 @@ class rxe_bench;
   function void commit(rxe_segment segment);
     logic [47:0] words [$];
     int k;
+    // dropped with its new-flow flag
+    if (segment.bytes.size() == 0)
+      return;
     k = rxe_scoreboard::key(segment.flow, segment.label);
     segment_lane.delete(k);
     segment_offset.delete(k);
@@ -1431,6 +1434,86 @@ class rxe_bench;
       rxe_store_cases #(rxe_bench) cases = new(this);
       cases.bank_contention(64);
     end
+    empty_segments();
+  endtask
+
+  task source_within(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while ((tx_queue.size() > 0 || driver_busy) && waited < limit) begin
+      @(negedge vif.core_clk);
+      waited++;
+    end
+    if (waited >= limit) begin
+      fail($sformatf("%s not taken in %0d cycles (%0d segments left)", what, limit, tx_queue.size()));
+      finish_run();
+    end
+  endtask
+
+  // An empty segment moves IDLE in the pattern that the interface gives. The read of STATUS is held at one
+  // time and the segment is sent one core cycle later on each pass, so the passes read IDLE at every cycle
+  // around the segment.
+  task empty_segments();
+    string pattern = "01100";
+    string profile;
+    string expected;
+    int first_clear;
+    int taken;
+    int flows [$];
+    set_run(1'b1);
+    profile = "";
+    taken = beats_taken;
+    for (int delay = 0; delay < 24; delay++) begin
+      logic [31:0] status;
+      logic [1:0] response;
+      repeat (40) @(negedge vif.core_clk);
+      ctl_drive();
+      fork
+        begin
+          repeat (12) @(negedge vif.core_clk);
+          @(posedge vif.core_clk);
+          axi_read(REG_STATUS, status, response);
+        end
+        begin
+          repeat (delay) @(negedge vif.core_clk);
+          @(posedge vif.core_clk);
+          tx_queue.push_back(text_segment(5, 1'b0, '{}));
+        end
+      join
+      wait_source_empty();
+      if (response !== OKAY || $isunknown(status[STATUS_IDLE]))
+        fail($sformatf("STATUS read beside an empty segment gave %h (%0d)", status, response));
+      profile = {profile, (status[STATUS_IDLE] === 1'b1) ? "1" : "0"};
+    end
+    if (beats_taken - taken != 24)
+      fail($sformatf("%0d of 24 empty segments taken", beats_taken - taken));
+
+    // From the earliest send, the read meets the lane's tbl_busy (clear 1) and then the dispatcher (clear 2).
+    first_clear = -1;
+    expected = "";
+    for (int i = 0; i < profile.len(); i++)
+      if (profile[i] == "0" && first_clear < 0)
+        first_clear = i;
+    for (int i = 0; i < profile.len(); i++)
+      expected = {expected, (first_clear >= 1 && i >= first_clear && i < first_clear + 5)
+                            ? pattern.substr(i - first_clear, i - first_clear) : "1"};
+    if (first_clear < 1 || first_clear + 5 >= profile.len() || profile != expected)
+      fail($sformatf("IDLE beside an empty segment, by send cycle: %s, expected ones around %s", profile, pattern));
+    else
+      note($sformatf("IDLE beside an empty segment, by send cycle: %s", profile));
+
+    // more empty segments than chunks, with the new-flow flag: each frees its chunk and none resets its flow
+    distinct_flows(flows, 8);
+    foreach (flows[i])
+      tx_queue.push_back(make_segment(flows[i], 1'b1, 16));
+    source_within(400, "8 segments after 24 empty ones");
+    drain(20000);
+    for (int i = 0; i < 64; i++)
+      tx_queue.push_back(text_segment(flows[i % 8], 1'b1, '{}));
+    source_within(400, "64 empty segments");
+    foreach (flows[i])
+      tx_queue.push_back(make_segment(flows[i], 1'b0, 24));
+    drain(20000);
   endtask
 
   // TEST: RULE CASES

@@ -49,8 +49,9 @@ package rxe_tb_pkg;
       cut = 1'b0;
     endfunction
 
+    // a segment of no byte is one beat with in_tkeep all zero
     function int beats();
-      return (bytes.size() + 7) / 8;
+      return (bytes.size() == 0) ? 1 : (bytes.size() + 7) / 8;
     endfunction
   endclass
 
