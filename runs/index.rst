@@ -79,6 +79,16 @@ placement. The records below the table give the cause and fix of each.
      -
      -
      - :doc:`b2_reset_pulse`
+   * - B3
+     - rxe_cluster
+     - sign-off bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`b3_empty_segment`
    * - V1
      - every level
      - own checks

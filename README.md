@@ -64,6 +64,8 @@ RTL freeze is declared at commit 736e93c. From there an RTL change needs a reaso
 - The partitions' transition mend (`mend.tcl`) and their B0 rules take BUFx12f for the strongest buffer and would swap a stronger one down; only the top's rules (`mend_long.tcl`) keep it. No partition net has met it.
 - The B0 repair aims data nets at 75 ps through a data-path limit in its own constraint copies (and, at the top, its data-pin step through the check's own rule); sign-off would apply such a limit to the clock tree's first pins too, so the B0 sign-off configurations keep 100 ps and the project's B0 check (`make b0-check-LEVEL`) judges 75 ps on every pin outside the clock network.
 - Full rate needs the source to send at least 47 other segments between two segments of one flow (for segments of 8 to 32 bytes) and no more than one match for every ten bytes of each segment. One flow sending back to back scans at about 0.46 byte a cycle with 32-byte segments, below the 0.5 that one flow could reach, because a single flow that fills every chunk must change lanes. Why the figures below full rate move with the odd or even cycle on which the bench starts (run B2) is not traced.
+- IDLE reads set for two core cycles while a lone empty segment's beat is still in its lane's input register, between the dispatcher's and the lane's clear cycles (run B3, [runs/b3_empty_segment.rst](runs/b3_empty_segment.rst)). An access accepted then touches no segment buffer and no slot. The RTL is kept, and the interface gives the timing, which the `short` run checks.
+- The `short` run's empty segments (run B3) came after the sign-off runs G5 and G6, which ran the bench before them. They pass on the RTL at every level, but the gate-level simulation of the netlists has not run them.
 - The bench run `reset_pulse` checks a one-edge `core_rst_n` with the source idle and busy, with one seed. It does not check a register access cut by that reset, `SCAN_BYTES` and the interrupts across it, or how soon `in_tready` rises after the initialization.
 - The power-up sequence needs both resets asserted together, since the divider's enable flop has no other reset.
 - Two scheduler faults planted in a scratch copy are caught by the protocol models but by no bench run, because the design never produces the timing that exposes them (run B1).
@@ -98,7 +100,7 @@ The test command, which CI runs through `.ci/run`:
 make ci
 ```
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level. A clean clone of commit 03636bd with an empty `HOME` passed in 1,394 s (23 minutes) at `nice 19` beside run G6 on a loaded machine (run G6's record); on an idle machine commit c9459f2 passed in 1,060 s.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on every level, takes the lane from RTL through global placement with the flow's own checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies) and their planted-fault test, holds the placed lane to the floorplan and scan targets and shows each planted fault caught, and runs `signoff run --early` on every level. A clean clone of commit 0f9e4e6 with an empty `HOME` passed in 512 s on an idle machine (run B3); commit 03636bd passed in 1,394 s at `nice 19` beside run G6 on a loaded machine (run G6's record).
 
 Other targets:
 
