@@ -1450,9 +1450,9 @@ class rxe_bench;
     end
   endtask
 
-  // An empty segment moves IDLE in the pattern that the interface gives. The read of STATUS is held at one
-  // time and the segment is sent one core cycle later on each pass, so the passes read IDLE at every cycle
-  // around the segment.
+  // IDLE AROUND AN EMPTY SEGMENT
+  // The STATUS read is held at one time and the segment is sent one core cycle later on each pass, so the
+  // passes read IDLE at every cycle around it.
   task empty_segments();
     string pattern = "01100";
     string profile;
